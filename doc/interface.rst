@@ -305,13 +305,19 @@ released, so the writer may overwrite them. A run's line s is unavailable,
 and the run is blank, when any of these holds:
 
 * s is below the frame base (already released);
-* s is more than 6 above the frame base (outside the seven-line window);
+* s is more than 6 above the frame base (outside the seven-line window;
+  with offsets of 0 to 6 this cannot occur, since the frame base is at least
+  the row's base);
 * s is FRAME_LINES or more, or the source frame ended early before line s
   was complete.
 
 Otherwise the mapper waits until line s is complete and then reads it. No
 table contents can hang the mapper: every line that it waits for lies in the
 window that the writer is allowed to fill.
+
+When the last group of a panel frame has been issued, every line of the
+frame is released. The writer then accepts the rest of the source frame,
+which no row reads, until the next src_sof.
 
 6.6 Frames
 ----------
@@ -388,13 +394,14 @@ the addressed half.
 8 Memory test
 =============
 
-A core_clk cycle with bist_start high, while ENABLE is 0 and no test is
-running, starts a March C- test of all twelve SRAMs in parallel through
+A core_clk cycle with bist_start high, while ENABLE is 0, no panel frame is
+active (STATUS.FRAME_ACTIVE is 0) and no test is running, starts a March C- test of all twelve SRAMs in parallel through
 their functional ports, with all-zero and all-one words: up(w0), up(r0,w1),
 up(r1,w0), down(r0,w1), down(r1,w0), down(r0). bist_done falls when the test
 starts and rises when it ends, about 10,250 core_clk cycles later. bist_fail
 is valid while bist_done is high and is 1 if any read differed. Both stay
-until the next test or core reset. bist_start is ignored while ENABLE is 1.
+until the next test or core reset. bist_start is ignored while ENABLE is 1
+or a frame is active.
 During the test src_ready and pnl_valid are low. The test overwrites the
 ring and both tables, which must be written again before the next frame.
 
@@ -423,7 +430,8 @@ address or resource.
    Register write of ROW_GROUPS, PANEL_ROWS or  Takes effect at the next panel frame.
    FRAME_LINES during a frame
    Status event and its clear, same cycle       The event wins.
-   bist_start while ENABLE is 1                 Ignored.
+   bist_start while ENABLE is 1 or a frame is   Ignored.
+   active
    src_sof before the panel frame ends          Held until the frame's last group is issued (Section 4).
    ===========================================  ==============================================================
 

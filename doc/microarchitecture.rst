@@ -134,3 +134,39 @@ macros.
 
 head_valid (head slot complete), head_words (8 x 60), head_control, and
 head_take from the blend, which retires the head.
+
+3.6 Return path and bank control (addition)
+-------------------------------------------
+
+This section was added with the RTL. It names the signals between the
+arbiter, the banks, the crossbar, the queue and the blend, which the tables
+above leave implicit. SLOT_BITS is the width of a slot number,
+clog2(REORDER_DEPTH).
+
+.. table:: Return path signals
+
+   ==========================  ==============  ==================================================
+   Signal                      Width           Meaning
+   ==========================  ==============  ==================================================
+   tag_valid[8]                8               port p is granted in this cycle (cycle t)
+   tag_bank[8]                 8x3             bank of port p
+   tag_slot[8]                 8xSLOT_BITS     slot of port p
+   bank_men, bank_wen,         8 each          enables of the ring banks, registered at the end
+   bank_ren                                    of cycle t
+   bank_addr[8]                8x10            row of each ring bank, registered with the enables
+   bank_din                    60              write data register shared by the ring banks
+   land_valid[8]               8               port p writes its slot word in this cycle (t+4)
+   land_slot[8]                8xSLOT_BITS     slot written by port p
+   land_data[8]                8x60            word written by port p
+   frame_done                  1               one-cycle pulse after the frame-end group was
+                                               taken by the panel; sets IRQ_STATUS.FRAME_DONE
+   ==========================  ==============  ==================================================
+
+Each bank gates A_MEN and A_WEN at the macro pins with hold_n, the second
+stage of the core reset synchronizer, after the select between the
+functional and the memory-test inputs. This gives the quiesce at edge 2 of
+Section 2.2 of the interface specification for all twelve macros and both
+sources. A bank registers A_MEN and A_REN at the edge at which the macro
+samples them, and its capture register loads A_DOUT one edge later. A read
+whose inputs are registered at edge k is therefore held in the capture
+register from edge k+2.

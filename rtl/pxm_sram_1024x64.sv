@@ -1,0 +1,37 @@
+// ============================================================================
+// pxm_sram_1024x64.sv : 1024x64 single-port SRAM macro wrapper
+// ============================================================================
+
+module pxm_sram_1024x64 (
+  input  logic        clock,
+  input  logic        men,
+  input  logic        wen,
+  input  logic        ren,
+  input  logic [9:0]  addr,
+  input  logic [63:0] din,
+  output logic [63:0] dout
+);
+
+  // Every write is a whole word and the memory test runs through the
+  // functional port, so the bit mask and the BIST port are tied off.
+  RM_IHPSG13_1P_1024x64_c2_bm_bist u_macro (
+    .A_CLK       (clock),
+    .A_MEN       (men),
+    .A_WEN       (wen),
+    .A_REN       (ren),
+    .A_ADDR      (addr),
+    .A_DIN       (din),
+    .A_DLY       (1'b1),
+    .A_DOUT      (dout),
+    .A_BM        ({64{1'b1}}),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (10'd0),
+    .A_BIST_DIN  (64'd0),
+    .A_BIST_BM   (64'd0)
+  );
+
+endmodule
