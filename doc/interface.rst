@@ -315,8 +315,9 @@ Otherwise the mapper waits until line s is complete and then reads it. No
 table contents can hang the mapper: every line that it waits for lies in the
 window that the writer is allowed to fill.
 
-When the last group of a panel frame has been issued, every line of the
-frame is released. The writer then accepts the rest of the source frame,
+A group is issued when every read that it makes has been granted. When the
+last group of a panel frame has been issued, every line of the frame is
+released. The writer then accepts the rest of the source frame,
 which no row reads, until the next src_sof.
 
 6.6 Frames
@@ -441,7 +442,9 @@ address or resource.
 With the source always valid and the panel always ready, the mapper sustains
 at least 3.0 subpixels a cycle over every line of the reference layout
 (Section 11), each line counted from the previous row's last group to its own
-last group. An uncontended read lands in its reorder slot within five
+last group. Row 0 of a frame follows the vertical blanking interval, in which
+the new frame's first source line arrives, so it is counted from the cycle in
+which its first source line is complete. An uncontended read lands in its reorder slot within five
 core_clk cycles counted from its grant.
 
 11 Reference layout

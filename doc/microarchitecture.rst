@@ -118,7 +118,14 @@ granted in its cycle, and no read is granted at that bank in that cycle.
 The expander sets release_below to the frame base of the group that it hands
 to the arbiter. At that moment every earlier group has been granted and the
 group itself names no line below its frame base, so no pending read can see
-an overwritten word.
+an overwritten word. A row whose base jumps ahead would otherwise wait for a
+line outside the writer's window, so while the expander waits for a line
+with its pipeline empty and every earlier group granted, it also raises
+release_below to the row's frame base.
+
+panel_frame_end is raised once every read of the frame's last group has
+been granted, not when the group is handed over, so the next frame's writes
+cannot reach a bank ahead of one of those reads.
 
 3.4 Fetch to expander
 ---------------------

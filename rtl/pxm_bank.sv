@@ -52,6 +52,8 @@ module pxm_bank #(
   // The enables are gated at the pins by hold_n, which falls one edge ahead
   // of the datapath reset. This covers the functional and the test source
   // alike, so an access already sampled completes and no later one starts.
+  // They are also held low during scan shift, so that shifting random
+  // values through the input registers never writes the tables.
   logic        macro_men;
   logic        macro_wen;
   logic [63:0] macro_din;
@@ -59,8 +61,8 @@ module pxm_bank #(
   logic [63:0] macro_dout;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign macro_men = select_men & hold_n;
-  assign macro_wen = select_wen & hold_n;
+  assign macro_men = select_men & hold_n & ~test_enable;
+  assign macro_wen = select_wen & hold_n & ~test_enable;
 
   always_comb begin
     macro_din             = '0;

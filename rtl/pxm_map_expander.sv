@@ -547,12 +547,28 @@ module pxm_map_expander (
 
   assign pipeline_empty = ~lane_valid & ~clamp_valid & ~address_valid & ~group_valid;
 
+  // The frame ends once every read of its last group has been granted, so
+  // the next frame's writes can never overtake one of them at a bank.
+  logic frame_end_pending;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      frame_end_pending <= 1'b0;
+      panel_frame_end   <= 1'b0;
+    end else begin
+      panel_frame_end <= frame_end_pending & group_ready;
+      if (transfer & lane_control[23]) begin
+        frame_end_pending <= 1'b1;
+      end else if (group_ready) begin
+        frame_end_pending <= 1'b0;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       release_below   <= 12'd0;
-      panel_frame_end <= 1'b0;
     end else begin
-      panel_frame_end <= transfer & lane_control[23];
       if (frame_start) begin
         release_below <= 12'd0;
       end else if (transfer) begin
