@@ -3,7 +3,7 @@
 // ============================================================================
 
 module pxm #(
-  parameter  int REORDER_DEPTH = 16,
+  parameter  int REORDER_DEPTH = 12,
   localparam int SLOT_BITS     = $clog2(REORDER_DEPTH)
 ) (
   // Clocks and resets
