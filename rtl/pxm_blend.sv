@@ -198,8 +198,17 @@ module pxm_blend (
   );
 
   always_ff @(posedge out_clock) begin
-    out_data_q  <= skid_valid_q ? skid_data_q  : s3_data_q;
-    out_flags_q <= skid_valid_q ? skid_flags_q : s3_flags_q;
+    out_data_q <= skid_valid_q ? skid_data_q : s3_data_q;
+  end
+
+  // The frame flags are control outputs, so they are reset and never
+  // unknown at the port, unlike the data.
+  always_ff @(posedge out_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      out_flags_q <= 3'b000;
+    end else begin
+      out_flags_q <= skid_valid_q ? skid_flags_q : s3_flags_q;
+    end
   end
 
   pxm_clock_gate u_skid_gate (
