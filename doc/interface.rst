@@ -190,7 +190,12 @@ holds 2N pixels; its last beat has src_eol. A line holds at most 1,024 beats
 discarded, and the line length stays 2,048.
 
 The beat with src_sof is the first beat of line 0 of a frame. Source lines
-are numbered from 0 in each frame. The line writer handles beats as follows.
+are numbered from 0 in each frame. src_ready is driven from a register, so it
+never depends on src_valid, src_sof or src_eol in the same cycle. Accepted
+beats enter a two-beat input buffer, and the rules below apply to the beat
+at the head of that buffer. A beat that cannot be used yet waits there, and
+src_ready falls when the buffer is full, so up to two beats are accepted
+after the first one that waits. The line writer handles beats as follows.
 
 * While the mapper is not in a frame and CTRL.ENABLE is 0, every beat is
   accepted and discarded.
@@ -198,12 +203,11 @@ are numbered from 0 in each frame. The line writer handles beats as follows.
   discarded until a beat with src_sof, which starts the frame. This applies
   after every core reset, so the source realigns on its next frame.
 * Source line n is written into ring line n mod 8. A beat of line n is
-  accepted only while line n - 8 has been released (Section 6.5). src_ready
-  is low otherwise.
+  written only once line n - 8 has been released (Section 6.5), and waits
+  otherwise.
 * Lines numbered FRAME_LINES and above are accepted and discarded.
 * A beat with src_sof that arrives while the current panel frame is still
-  being produced is held (src_ready low) until the last group of that frame
-  has been issued. If the source frame had fewer than FRAME_LINES complete
+  being produced waits until the last group of that frame has been issued. If the source frame had fewer than FRAME_LINES complete
   lines, the source restarted early: IRQ_STATUS.SOURCE_EARLY is set, and the
   lines that will now never arrive are treated as outside the frame, so the
   remaining rows of the panel frame are completed with blank groups. Both
@@ -433,7 +437,8 @@ address or resource.
    Status event and its clear, same cycle       The event wins.
    bist_start while ENABLE is 1 or a frame is   Ignored.
    active
-   src_sof before the panel frame ends          Held until the frame's last group is issued (Section 4).
+   src_sof before the panel frame ends          Waits in the input buffer until the frame's last group is
+                                                issued (Section 4).
    ===========================================  ==============================================================
 
 10 Performance

@@ -39,6 +39,61 @@ module pxm_line_writer (
 );
 
   // --------------------------------------------------------------------------
+  // Input buffer
+  // --------------------------------------------------------------------------
+
+  // src_ready comes from a register, because 3.8 ns in and 3.8 ns out leave
+  // no room for a path from src_sof to src_ready in one cycle. Beats wait in
+  // a two-entry buffer, and the frame rules below act on its head.
+  logic [1:0][61:0] buffer_beat;
+  logic             buffer_write;
+  logic             buffer_read;
+  logic [1:0]       buffer_count;
+  logic [1:0]       buffer_count_next;
+  logic             buffer_push;
+  logic             buffer_pop;
+  logic             head_valid;
+  logic [59:0]      head_data;
+  logic             head_sof;
+  logic             head_eol;
+  logic             head_take;
+  logic             ready_q;
+
+  assign buffer_push       = src_valid & ready_q;
+  assign buffer_pop        = head_valid & head_take;
+  assign buffer_count_next = buffer_count + {1'b0, buffer_push} - {1'b0, buffer_pop};
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      buffer_write <= 1'b0;
+      buffer_read  <= 1'b0;
+      buffer_count <= 2'd0;
+      ready_q      <= 1'b0;
+    end else begin
+      if (buffer_push) begin
+        buffer_write <= ~buffer_write;
+      end
+      if (buffer_pop) begin
+        buffer_read <= ~buffer_read;
+      end
+      buffer_count <= buffer_count_next;
+      ready_q      <= ~bist_active & (buffer_count_next != 2'd2);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (buffer_push) begin
+      buffer_beat[buffer_write] <= {src_eol, src_sof, src_data};
+    end
+  end
+
+  assign src_ready  = ready_q;
+  assign head_valid = buffer_count != 2'd0;
+  assign head_data  = buffer_beat[buffer_read][59:0];
+  assign head_sof   = buffer_beat[buffer_read][60];
+  assign head_eol   = buffer_beat[buffer_read][61];
+
+  // --------------------------------------------------------------------------
   // State
   // --------------------------------------------------------------------------
 
@@ -66,10 +121,10 @@ module pxm_line_writer (
   assign line_in_window = {2'b00, line_index} < release_limit;
 
   // A src_sof beat inside a source frame waits for the end of the panel frame.
-  assign ready_in_frame = ~src_sof & (~line_in_frame | line_in_window);
-  assign ready_idle     = ~(src_sof & frame_active);
+  assign ready_in_frame = ~head_sof & (~line_in_frame | line_in_window);
+  assign ready_idle     = ~(head_sof & frame_active);
 
-  assign src_ready = running & ~bist_active & (in_frame ? ready_in_frame : ready_idle);
+  assign head_take = running & ~bist_active & (in_frame ? ready_in_frame : ready_idle);
 
   logic accept;
   logic start;
@@ -79,13 +134,13 @@ module pxm_line_writer (
   logic beat_written;
   logic line_ends;
 
-  assign accept        = src_valid & src_ready;
-  assign start         = accept & ~in_frame & src_sof & enable;
+  assign accept        = head_valid & head_take;
+  assign start         = accept & ~in_frame & head_sof & enable;
   assign beat_in_frame = accept & in_frame;
   assign start_counted = start & (frame_lines != 11'd0);
   assign beat_counted  = start_counted | (beat_in_frame & line_in_frame);
   assign beat_written  = start_counted | (beat_in_frame & line_in_frame & ~word_index[10]);
-  assign line_ends     = beat_counted & src_eol;
+  assign line_ends     = beat_counted & head_eol;
 
   // Beat position
   logic [2:0] beat_ring;
@@ -100,7 +155,7 @@ module pxm_line_writer (
 
   logic early_detect;
 
-  assign early_detect = src_valid & src_sof & in_frame & line_in_frame & ~ended_early;
+  assign early_detect = head_valid & head_sof & in_frame & line_in_frame & ~ended_early;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -136,7 +191,7 @@ module pxm_line_writer (
         line_index <= {10'd0, line_ends};
         word_index <= {10'd0, ~line_ends};
       end else if (beat_in_frame) begin
-        if (src_eol) begin
+        if (head_eol) begin
           word_index <= 11'd0;
           if (line_in_frame) begin
             line_index <= line_index + 11'd1;
@@ -167,7 +222,7 @@ module pxm_line_writer (
     if (beat_written) begin
       write_bank <= beat_word[2:0] + beat_ring;
       write_row  <= {beat_ring, beat_word[9:3]};
-      write_data <= src_data;
+      write_data <= head_data;
     end
   end
 
