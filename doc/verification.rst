@@ -53,7 +53,8 @@ arrives. A row passes when all of its groups equal one candidate, so an entry
 rewritten during a frame must be seen whole old or whole new. A group that
 reads a source line which is neither complete nor given up by an early
 src_sof fails. pnl_sof and pnl_eol are checked on every group, and a group
-withdrawn or changed while pnl_ready is low fails.
+withdrawn or changed while pnl_ready is low fails. In frames of the reference
+layout every row signature is also compared with row_signature.hex.
 
 1.3 Reset and bus rules
 -----------------------
@@ -114,8 +115,12 @@ produced.
                                1,030 beats, ROW_GROUPS and PANEL_ROWS of 0,
                                ENABLE cleared during a frame, bist_start during
                                a frame
-   test=random +seed=4, 5      random tables and geometry, source gaps, random     every group matches
-                               pnl_ready, back-to-back frames
+   test=random +seed=4, 5      random tables and geometry, source gaps, random     every group matches, and every table and
+                               pnl_ready, back-to-back frames; then a frame of     register read during the frame returns
+                               16 rows of runs of 1 to 4 groups anywhere on        what was written
+                               lines of 1,400 to 2,048 pixels, from descriptors
+                               2,040 to 2,200 (macros 1 and 2), with table and
+                               register reads during the frame
    test=core_reset +seed=6     core reset in mid-traffic at minimum length, a      rules of Section 1.3, reset values, tables
                                staging write during reset, an access 1 to 8        kept, OKAY writes performed, ERROR writes
                                fabric cycles after release, both resets together,  without effect, the source realigns
@@ -129,7 +134,55 @@ produced.
                                registers, ERROR responses, pipelined order,        10,000 to 10,600 cycles with bist_fail 0;
                                staging, irq, STATUS, memory test, bist_start       src_ready and pnl_valid low during it
                                ignored, core reset during the memory test
+   test=release +seed=10       line release and frame end, the cases of the        row 1 shows the named line at 1:1 and
+                               Murphi models (Section 2.1)                         every frame ends; the writer takes the
+                                                                                   rest of each source frame; the tables and
+                                                                                   row signatures equal the reference model;
+                                                                                   every row of the reference layout runs at
+                                                                                   3.0 or more; every group matches and
+                                                                                   SOURCE_EARLY is set
    ==========================  ==================================================  ==========================================
+
+2.1 Cases from the Murphi models
+--------------------------------
+
+Each counterexample of the Murphi models (models document, Section 4) is a
+case of test=release, as listed below. Source lines that no row reads are
+sent two beats long, which keeps the run short, and the writer must still
+accept every one of them before the next src_sof.
+
+.. table:: Cases of test=release
+
+   =======  ====================================================================================
+   Finding  Case
+   =======  ====================================================================================
+   4.1      PANEL_ROWS 2, FRAME_LINES 720, rows (first 0, count 1, base 0) and (first 1, count
+            1, base 8), both descriptors 1:1 over the row (start 10,922, step 21,845, length
+            1,440, offset 0, phase 0, weight 0). Row 1 must equal source line 8 at 1:1 and the
+            frame must end within 60,000 cycles. The same with base 2 and offset 6 (line 8), and
+            with base 20, a jump larger than the ring (line 20). In the base 2 case ENABLE is
+            cleared after row 0, so the frame must still end, and the rest of the source frame
+            and the whole next one must be taken with no panel group.
+   4.2      The reference layout with PANEL_ROWS 16 and FRAME_LINES 720 over two frames of 720
+            lines, the first 32 lines at 960 beats. After each panel frame the writer must take
+            the rest of the source frame, and the second frame must start and give the same
+            row signatures as row_signature.hex.
+   4.3      ROW_GROUPS 64, PANEL_ROWS 12, FRAME_LINES 16, lines of 32 beats. Each of 22 frames
+            sends 9 lines and then the next src_sof, which is held. The last row (base 8) ends
+            with 12 groups on word 0 of ring line 0, which is bank 0, row 0, where the next
+            frame's first beat is written. In frame k (k = 0 to 19) pnl_ready is held low for
+            24 cycles from group 63 - k of the last row, so its last reads wait with the
+            src_sof beat. The last two early frames and a closing frame of 16 lines run with
+            pnl_ready at 50 %. The last row must show old line 8 whole, and the next frame its
+            own lines.
+   4.4      Row 0 of both frames of the 4.2 case is measured from the core_clk edge that
+            transfers the src_eol beat of line 0. The line is complete no earlier than that
+            edge, so the count is never shorter than the specification's.
+   =======  ====================================================================================
+
+test=workload measures rows 24 to 71 of its single frame, so row 0 does not
+enter the sustained-rate figure. With ``+measure_from=0`` row 0 is counted
+from the completion of line 0 in the same way.
 
 3 Limits of the plan
 ====================
@@ -141,7 +194,12 @@ The following cases are not checked:
   place a bus write on a given core cycle;
 * a run line more than 6 above the frame base, which no table can produce
   (interface specification, Section 6.5);
-* scan shift, which has its own simulation.
+* scan shift, which has its own simulation;
+* a whole 720-line frame of 1,920-pixel lines, since the lines that no row
+  reads take the same path as short lines, and each such frame would add
+  about 15 seconds of simulation against the bench's 40 seconds;
+* the cycle in which a group is issued, so a held src_sof beat taken too
+  early is seen only through the data that its line overwrites.
 
 Whether a read was merged, lost to the writer or granted a cycle late cannot
 be seen at the ports. The runs test=workload and test=order make these cases

@@ -25,6 +25,8 @@ module pxm_tb;
   localparam int          RESULT_SLOTS     = 8192;
   localparam int          ERROR_LIMIT      = 25;
   localparam int          ONE_TO_ONE_STEP  = 21845;
+  localparam int          WIDE_FIRST       = 2040;
+  localparam int          WIDE_LAST        = 2200;
 
   localparam logic [1:0]  HTRANS_IDLE      = 2'b00;
   localparam logic [1:0]  HTRANS_BUSY      = 2'b01;
@@ -72,10 +74,19 @@ module pxm_tb;
     int          lines;
     int          complete_lines;
     bit          early;
+    bit          reference;
     logic [63:0] row_snap [ROW_ENTRIES];
     logic [63:0] desc_snap [DESCRIPTORS];
     int          line_len [2048];
   endclass
+
+  // One finished panel row
+  typedef struct {
+    int          frame;
+    int          row;
+    longint      cycle;
+    logic [47:0] signature;
+  } row_log_t;
 
   // One source frame as the compositor sends it
   class source_frame;
@@ -262,6 +273,7 @@ module pxm_tb;
   int          rows_new;
   int          rows_either;
   int          early_restarts;
+  int          sof_before_end;
   real         last_frame_end_time;
 
   // Workload measurement
@@ -270,7 +282,15 @@ module pxm_tb;
   longint      row_end_cycle [1024];
   logic [47:0] model_signature [720];
   bit          model_signature_loaded;
+  bit          reference_frames;
+  row_log_t    row_log [$];
+  longint      first_line_of [int];
   logic [63:0] hex_values [$];
+
+  // Background bus traffic
+  bit          background_reads;
+  bit          background_running;
+  int          checked_reads;
 
   // AHB master
   ahb_request_t ahb_queue [$];
@@ -503,12 +523,11 @@ module pxm_tb;
       else rows_new++;
     end
     sb_fb = (cand_same || cand_alive[0] || sb_row_failed) ? cand_fb[0] : cand_fb[1];
-    if (workload_active && f.id == workload_frame_id) begin
-      row_end_cycle[sb_row] = core_cycle;
-      if (model_signature_loaded && sb_row < 720 && sb_signature !== model_signature[sb_row])
-        fail($sformatf("row %0d signature %012h, reference model row_signature.hex gives %012h",
-                       sb_row, sb_signature, model_signature[sb_row]));
-    end
+    if (workload_active && f.id == workload_frame_id) row_end_cycle[sb_row] = core_cycle;
+    if (f.reference && model_signature_loaded && sb_row < 720 && sb_signature !== model_signature[sb_row])
+      fail($sformatf("frame %0d row %0d signature %012h, reference model row_signature.hex gives %012h",
+                     f.id, sb_row, sb_signature, model_signature[sb_row]));
+    row_log.push_back('{frame: f.id, row: sb_row, cycle: core_cycle, signature: sb_signature});
     sb_rows_done++;
     sb_group = 0;
     sb_row++;
@@ -587,6 +606,7 @@ module pxm_tb;
     r.lines  = frame_lines_shadow;
     r.complete_lines = 0;
     r.early  = 0;
+    r.reference = reference_frames;
     r.row_snap  = row_now;
     r.desc_snap = desc_now;
     foreach (r.line_len[n]) r.line_len[n] = 0;
@@ -622,6 +642,7 @@ module pxm_tb;
       if (src_sof) begin
         if (enable_write_pending || geometry_write_pending)
           fail("bench sequence: src_sof accepted while a CTRL or geometry write was in flight");
+        if (enable_shadow && frames.size() > 0) sof_before_end++;
         if (enable_shadow) open_frame();
         else source_record = null;
         accepted_line = 0;
@@ -631,6 +652,7 @@ module pxm_tb;
         if (source_record != null && accepted_line < 2048) begin
           source_record.line_len[accepted_line] = (accepted_beat + 1 >= 1024) ? 2048 : 2 * (accepted_beat + 1);
           source_record.complete_lines = accepted_line + 1;
+          if (accepted_line == 0) first_line_of[source_record.id] = core_cycle;
         end
         accepted_line++;
         accepted_beat = 0;
@@ -1267,6 +1289,7 @@ module pxm_tb;
     longint cycles, worst_cycles;
     real rate, worst_rate;
     int worst_row;
+    longint first_line_cycle;
     source_frame frame;
 
     rows = 72;
@@ -1274,7 +1297,7 @@ module pxm_tb;
     void'($value$plusargs("rows=%d", rows));
     void'($value$plusargs("measure_from=%d", measure_from));
     if (rows > 720) rows = 720;
-    if (measure_from < 1) measure_from = 1;
+    if (measure_from < 0) measure_from = 0;
 
     build_reference_layout();
     compare_with_model();
@@ -1294,18 +1317,23 @@ module pxm_tb;
     reg_write(ADDR_CTRL, 32'd1);
     workload_active   = 1;
     workload_frame_id = frame_count;
+    reference_frames  = 1;
     src_valid_pct     = 100;
     pnl_ready_pct     = 100;
     frame = uniform_frame(1, rows + 12, 960);
     src_queue.push_back(frame);
     wait_rows(rows, rows * 4000 + 20000);
 
+    // row 0 follows the blanking interval and counts from its line's completion
+    first_line_cycle = first_line_of.exists(workload_frame_id) ? first_line_of[workload_frame_id] : -1;
+    if (measure_from == 0 && first_line_cycle < 0) fail("row 0 measured but the completion of source line 0 was not seen");
+
     // rate over the measured rows
     worst_rate   = 1.0e9;
     worst_row    = -1;
     worst_cycles = 0;
     for (int r = measure_from; r < rows; r++) begin
-      cycles = row_end_cycle[r] - row_end_cycle[r - 1];
+      cycles = row_end_cycle[r] - ((r == 0) ? first_line_cycle : row_end_cycle[r - 1]);
       rate   = 4.0 * 1440.0 / real'(cycles);
       if (rate < worst_rate) begin
         worst_rate   = rate;
@@ -1654,6 +1682,64 @@ module pxm_tb;
   // ==========================================================================
   // Run: random tables with source gaps and panel backpressure
   // ==========================================================================
+  // Runs of 1 to 4 groups anywhere on 2,048-pixel lines, read from descriptor
+  // macro 2 and across the boundary of macros 1 and 2
+  task automatic wide_tables(input int rows, output int frame_lines);
+    int base, first, count, top;
+    longint step;
+    for (int n = WIDE_FIRST; n <= WIDE_LAST; n++) begin
+      case (rnd(5))
+        0: step = ONE_TO_ONE_STEP;
+        1: step = 32768;
+        2: step = 65536 + rnd(65536);
+        default: step = rnd(131072);
+      endcase
+      table_write(1, n, make_desc(longint'(rnd(2048)) * 65536 + rnd(65536), step, 1 + rnd(4),
+                                  (rnd(10) == 0) ? 7 : rnd(7), rnd(4), rnd(16)));
+    end
+    base = 0;
+    top  = 0;
+    for (int r = 0; r < rows; r++) begin
+      base += rnd(2);
+      if (base > top) top = base;
+      count = 12 + rnd(20);
+      first = (r % 2 == 1) ? WIDE_FIRST + rnd(8) : WIDE_FIRST + rnd(WIDE_LAST - WIDE_FIRST - count + 2);
+      table_write(0, r, make_row(first, count, base));
+    end
+    frame_lines = top + 7;
+    ahb_drain();
+  endtask
+
+  // Reads of row entries, descriptors and registers, each compared with what was written
+  task automatic checked_table_reads(input int rows);
+    int id, resp, index;
+    bit is_desc;
+    logic [15:0] addr;
+    logic [31:0] rdata, expected;
+    background_running = 1;
+    while (background_reads) begin
+      case (rnd_fabric(4))
+        0: begin is_desc = 0; index = rnd_fabric(rows); end
+        1: begin is_desc = 1; index = WIDE_FIRST + rnd_fabric(8); end
+        default: begin is_desc = 1; index = WIDE_FIRST + rnd_fabric(WIDE_LAST - WIDE_FIRST + 1); end
+      endcase
+      addr = table_address(is_desc, index) + 16'(4 * rnd_fabric(2));
+      expected = is_desc ? (addr[2] ? desc_now[index][63:32] : desc_now[index][31:0])
+                         : (addr[2] ? row_now[index][63:32] : row_now[index][31:0]);
+      if (rnd_fabric(5) == 0) begin
+        addr = ADDR_ROW_GROUPS;
+        expected = 32'(row_groups_shadow);
+      end
+      ahb_post(0, addr, 0, id);
+      ahb_wait(id, resp, rdata);
+      checked_reads++;
+      if (resp != RESP_OKAY) fail($sformatf("read of %04h during a frame answered ERROR", addr));
+      else if (rdata !== expected) fail($sformatf("read of %04h during a frame returned %08h, expected %08h", addr, rdata, expected));
+      wait_fabric(rnd_fabric(4));
+    end
+    background_running = 0;
+  endtask
+
   task automatic random_tables(input int rows, input int groups, output int frame_lines);
     int base, top, delta, kind, step, first, count, last_offset;
     for (int n = 0; n < 48; n++) begin
@@ -1724,8 +1810,30 @@ module pxm_tb;
       wait_frames(frames_expected, 400000);
       wait_source_idle(50000);
     end
-    note($sformatf("%0d groups checked over %0d frames", sb_groups_checked, sb_frames_done));
+
+    // full-width lines, with table reads checked while the frame runs
+    wide_tables(16, lines);
+    set_geometry(64, 16, lines);
+    src_valid_pct = 70 + rnd(31);
+    pnl_ready_pct = 50 + rnd(51);
+    frame = new;
+    frame.sof = 1;
+    for (int n = 0; n < lines; n++) frame.line_beats.push_back((rnd(4) == 0) ? 700 + rnd(330) : 1024);
+    frame.tail_beats = 0;
+    src_queue.push_back(frame);
+    background_reads = 1;
+    fork
+      checked_table_reads(16);
+    join_none
+    wait_frames(frames_expected + 1, 200000);
+    background_reads = 0;
+    while (background_running) @(posedge fabric_clk);
+    wait_source_idle(50000);
+    note($sformatf("%0d groups checked over %0d frames, %0d table reads during frames", sb_groups_checked, sb_frames_done,
+                   checked_reads));
+    if (checked_reads < 20) fail($sformatf("only %0d table reads made during the full-width frame", checked_reads));
   endtask
+
 
   // ==========================================================================
   // Run: core reset
@@ -1745,9 +1853,6 @@ module pxm_tb;
     reg_write(ADDR_CTRL, 32'd1);
     src_queue.push_back(uniform_frame(1, rows + 40, 40));
   endtask
-
-  bit background_reads;
-  bit background_running;
 
   // Register and table reads during resets, one at a time; each is judged by check_response
   task automatic background_traffic();
@@ -2067,6 +2172,223 @@ module pxm_tb;
   endtask
 
   // ==========================================================================
+  // Run: line release and frame end
+  // ==========================================================================
+  // Lines from full_lines on are two beats long: no row reads them, and the
+  // writer still has to take every one of them before the next src_sof.
+  function automatic source_frame tail_frame(int full_lines, int lines, int full_beats);
+    source_frame frame;
+    frame = new;
+    frame.sof = 1;
+    for (int n = 0; n < lines; n++) frame.line_beats.push_back((n < full_lines) ? full_beats : 2);
+    frame.tail_beats = 0;
+    return frame;
+  endfunction
+
+  function automatic logic [47:0] run_signature(logic [63:0] desc, int groups, int s, int len);
+    logic [47:0] signature;
+    signature = '0;
+    for (int j = 0; j < groups; j++) signature = signature * 48'd1000003 + {8'd0, run_group(decode_run(desc), j, s, len)};
+    return signature;
+  endfunction
+
+  function automatic int row_log_find(int frame_id, int row);
+    for (int n = row_log.size() - 1; n >= 0; n--)
+      if (row_log[n].frame == frame_id && row_log[n].row == row) return n;
+    return -1;
+  endfunction
+
+  task automatic wait_source_taken(input int limit, input string what);
+    int guard;
+    guard = 0;
+    while (src_cur != null || src_queue.size() > 0) begin
+      @(posedge core_clk);
+      guard++;
+      if (guard > limit) begin
+        fail($sformatf("%s: the writer stopped at line %0d beat %0d of the source frame after the panel frame ended",
+                       what, src_line, src_beat));
+        finish_run();
+      end
+    end
+  endtask
+
+  // Row 0 takes line 0, row 1 jumps to base + offset at 1:1 over the whole row
+  task automatic jump_case(input int base, input int offset, input int limit, input bit clear_enable = 0);
+    int id, line, index;
+    logic [31:0] value;
+    logic [63:0] desc [2];
+    string what;
+    line = base + offset;
+    what = $sformatf("row 1 with base %0d and offset %0d", base, offset);
+    desc[0] = make_desc(10922, ONE_TO_ONE_STEP, 1440, 0, 0, 0);
+    desc[1] = make_desc(10922, ONE_TO_ONE_STEP, 1440, offset, 0, 0);
+    table_write(1, 0, desc[0]);
+    table_write(1, 1, desc[1]);
+    table_write(0, 0, make_row(0, 1, 0));
+    table_write(0, 1, make_row(1, 1, base));
+    ahb_drain();
+    id = frame_count;
+    src_queue.push_back(tail_frame(line + 1, 720, 960));
+    if (clear_enable) begin
+      wait_rows(sb_rows_done + 1, limit);
+      reg_write(ADDR_CTRL, 32'd0);
+    end
+    wait_frames(sb_frames_done + 1, limit);
+    index = row_log_find(id, 0);
+    if (index < 0 || row_log[index].signature !== run_signature(desc[0], 1440, 0, 1920))
+      fail($sformatf("%s: row 0 does not show source line 0 at 1:1", what));
+    index = row_log_find(id, 1);
+    if (index < 0 || row_log[index].signature !== run_signature(desc[1], 1440, line, 1920))
+      fail($sformatf("%s: row 1 does not show source line %0d at 1:1", what, line));
+    else note($sformatf("%s shows source line %0d at 1:1", what, line));
+    wait_source_taken(20000, what);
+
+    // with ENABLE cleared the next source frame is discarded
+    if (clear_enable) begin
+      src_queue.push_back(tail_frame(0, 6, 2));
+      wait_source_taken(2000, "frame with ENABLE 0");
+      check_no_traffic(200);
+      reg_read(ADDR_STATUS, value);
+      if (value[0] !== 1'b0) fail($sformatf("STATUS %08h with ENABLE 0 after the frame, FRAME_ACTIVE clear expected", value));
+      reg_write(ADDR_CTRL, 32'd1);
+    end
+  endtask
+
+  // The reference layout cut to 16 rows over two frames of 720 lines
+  task automatic short_panel_case();
+    int first_id, index, worst_frame, worst_row;
+    longint cycles, previous;
+    real rate, worst_rate;
+    build_reference_layout();
+    compare_with_model();
+    for (int r = 0; r < 32; r++) table_write(0, r, reference_rows[r]);
+    for (int d = 0; d < reference_first[32]; d++) table_write(1, d, reference_descs[d]);
+    ahb_drain();
+    set_geometry(1440, 16, 720);
+    reference_frames = 1;
+    first_id = frame_count;
+    for (int n = 0; n < 2; n++) begin
+      src_queue.push_back(tail_frame(32, 720, 960));
+      wait_frames(sb_frames_done + 1, 60000);
+      wait_source_taken(20000, $sformatf("frame %0d of the reference layout with PANEL_ROWS 16", n));
+    end
+    reference_frames = 0;
+
+    // every row of both frames; row 0 counts from the completion of line 0
+    worst_rate  = 1.0e9;
+    worst_frame = -1;
+    worst_row   = -1;
+    for (int id = first_id; id < first_id + 2; id++) begin
+      for (int r = 0; r < 16; r++) begin
+        index = row_log_find(id, r);
+        if (r == 0) previous = first_line_of.exists(id) ? first_line_of[id] : -1;
+        else previous = (row_log_find(id, r - 1) < 0) ? -1 : row_log[row_log_find(id, r - 1)].cycle;
+        if (index < 0 || previous < 0) begin
+          fail($sformatf("frame %0d row %0d: no start or end cycle for the rate", id, r));
+          continue;
+        end
+        cycles = row_log[index].cycle - previous;
+        rate   = 4.0 * 1440.0 / real'(cycles);
+        if (rate < worst_rate) begin
+          worst_rate  = rate;
+          worst_frame = id;
+          worst_row   = r;
+        end
+        if (r == 0) note($sformatf("frame %0d row 0: %0d cycles from the completion of line 0, %0.4f subpixels a cycle", id, cycles, rate));
+      end
+    end
+    note($sformatf("reference layout with PANEL_ROWS 16: slowest row %0d of frame %0d at %0.4f subpixels a cycle",
+                   worst_row, worst_frame, worst_rate));
+    if (worst_rate < 3.0)
+      fail($sformatf("frame %0d row %0d runs at %0.4f subpixels a cycle, below 3.0", worst_frame, worst_row, worst_rate));
+  endtask
+
+  // Early restart after 9 lines. The last row ends on word 0 of ring line 0
+  // (bank 0, row 0), where the next frame's first beat is written, and a
+  // panel stall placed k groups before its end keeps those reads waiting.
+  task automatic early_restart_tables();
+    for (int r = 0; r < 9; r++) begin
+      table_write(1, r, make_desc(10922, ONE_TO_ONE_STEP, 40, 0, r % 3, r));
+      table_write(0, r, make_row(r, 1, r));
+    end
+    table_write(1, 10, make_desc(10922, ONE_TO_ONE_STEP, 20, 1, 0, 4));
+    table_write(1, 11, make_desc(longint'(20) * 65536, ONE_TO_ONE_STEP, 20, 0, 1, 6));
+    table_write(0, 9, make_row(10, 2, 8));
+    table_write(1, 12, make_desc(longint'(3) * 65536, 30000, 30, 0, 2, 2));
+    table_write(1, 13, make_desc(0, 40000, 30, 1, 0, 11));
+    table_write(0, 10, make_row(12, 2, 8));
+    table_write(1, 14, make_desc(10922, ONE_TO_ONE_STEP, 40, 0, 0, 3));
+    table_write(1, 15, make_desc(0, 4096, 12, 0, 1, 9));
+    table_write(1, 16, make_desc(32768, 0, 12, 0, 1, 7));
+    table_write(0, 11, make_row(14, 3, 8));
+    ahb_drain();
+  endtask
+
+  task automatic hold_before_frame_end(input int frame_id, input int groups_left, input int cycles);
+    int guard;
+    guard = 0;
+    forever begin
+      @(posedge core_clk);
+      if (frames.size() > 0 && frames[0].id == frame_id && sb_row == frames[0].rows - 1
+          && sb_group >= frames[0].groups - 1 - groups_left) break;
+      if (frames.size() > 0 && frames[0].id > frame_id) begin
+        fail($sformatf("bench sequence: frame %0d passed before its stall", frame_id));
+        return;
+      end
+      guard++;
+      if (guard > 20000) begin
+        fail($sformatf("time-out waiting for the last row of frame %0d, %0d groups before its end", frame_id, groups_left));
+        finish_run();
+      end
+    end
+    pnl_hold_left = cycles;
+  endtask
+
+  task automatic early_restart_case();
+    int first_id, early_frames, early_before, done_before, overlap_before;
+    logic [31:0] value;
+    early_restart_tables();
+    set_geometry(64, 12, 16);
+    reg_write(ADDR_IRQ_STATUS, 32'd3);
+    early_before = early_restarts;
+    early_frames = 22;
+    first_id = frame_count;
+    done_before = sb_frames_done;
+    overlap_before = sof_before_end;
+    for (int n = 0; n < early_frames; n++) src_queue.push_back(uniform_frame(1, 9, 32));
+    src_queue.push_back(uniform_frame(1, 16, 32));
+    for (int k = 0; k < 20; k++) hold_before_frame_end(first_id + k, k, 24);
+    pnl_ready_pct = 50;
+    wait_frames(done_before + early_frames + 1, 40000);
+    pnl_ready_pct = 100;
+    if (early_restarts - early_before != early_frames)
+      fail($sformatf("%0d early restarts seen by the bench, expected %0d", early_restarts - early_before, early_frames));
+    reg_read(ADDR_IRQ_STATUS, value);
+    if (value[1] !== 1'b1) fail($sformatf("IRQ_STATUS %08h after early restarts, SOURCE_EARLY expected", value));
+    note($sformatf("%0d early restarts with the last row on the bank and row of the next frame's first write", early_frames));
+    note($sformatf("%0d of them took the held src_sof while groups of the last row were still to be delivered",
+                   sof_before_end - overlap_before));
+  endtask
+
+  task automatic test_release();
+    reg_write(ADDR_CTRL, 32'd1);
+    src_valid_pct = 100;
+    pnl_ready_pct = 100;
+
+    // a row base that jumps ahead of the ring
+    set_geometry(1440, 2, 720);
+    jump_case(8, 0, 60000);
+    jump_case(2, 6, 60000, 1);
+    jump_case(20, 0, 80000);
+
+    // panel frame ends before the source frame
+    short_panel_case();
+
+    // frame end against the next frame's first writes
+    early_restart_case();
+  endtask
+
+  // ==========================================================================
   // Run: registers, bus errors, irq and memory test
   // ==========================================================================
   task automatic expect_error(input bit write, input logic [15:0] addr, input logic [2:0] size, input string what);
@@ -2358,9 +2680,11 @@ module pxm_tb;
     rows_new = 0;
     rows_either = 0;
     early_restarts = 0;
+    sof_before_end = 0;
     last_frame_end_time = 0.0;
     workload_active = 0;
     workload_frame_id = -1;
+    reference_frames = 0;
     model_signature_loaded = 0;
     foreach (row_end_cycle[n]) row_end_cycle[n] = 0;
     ahb_address_valid = 0;
@@ -2377,6 +2701,7 @@ module pxm_tb;
     foreach (crossing_new[n]) crossing_new[n] = 0;
     background_reads = 0;
     background_running = 0;
+    checked_reads = 0;
     reset_request_valid = 0;
 
     // inputs; both resets from time 0 at their minimum length
@@ -2441,6 +2766,7 @@ module pxm_tb;
       "fabric_reset": test_fabric_reset();
       "crossing":     test_crossing();
       "regs":         test_regs();
+      "release":      test_release();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
