@@ -1,0 +1,127 @@
+# ============================================================================
+# Makefile : pxm implementation flow
+# ============================================================================
+
+BUILD_DIR ?= $(CURDIR)/build/pxm
+RTL_DIR   ?= $(CURDIR)/rtl
+NUM_CORES ?= 4
+
+RESULTS := $(BUILD_DIR)/base/results/ihp-sg13g2/pxm/base
+REPORTS := $(BUILD_DIR)/base/reports/ihp-sg13g2/pxm/base
+LOGS    := $(BUILD_DIR)/logs
+STAMPS  := $(BUILD_DIR)/stamps
+
+export BUILD_DIR
+export TMPDIR := /tmp
+
+OPENROAD := openroad -exit -no_init -threads $(NUM_CORES)
+ORFS     := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+            DESIGN_CONFIG=$(CURDIR)/flow/config.mk RTL_DIR=$(RTL_DIR) \
+            BUILD_DIR=$(BUILD_DIR) NUM_CORES=$(NUM_CORES)
+
+RTL_FILES   := $(sort $(wildcard $(RTL_DIR)/*.sv))
+FLOW_COMMON := flow/common.tcl flow/pxm_func.sdc
+
+.PHONY: all synth floorplan place place-timing check-floorplan check-placed \
+        early ci-flow clean-flow FORCE
+all: place
+
+.DELETE_ON_ERROR:
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+# A stage reruns only when the content of one of its inputs has changed: each
+# stamp is rewritten only when the checksums of its inputs differ.
+define stamp
+$(STAMPS)/$(1).sum: $(2) FORCE
+	@mkdir -p $(STAMPS)
+	@sha256sum $(2) > $$@.new 2>/dev/null || { rm -f $$@.new; echo "missing input of $(1)"; exit 1; }
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call stamp,synth,$(RTL_FILES) flow/config.mk flow/pxm_func.sdc))
+$(eval $(call stamp,floorplan,$(RESULTS)/1_2_yosys.v flow/floorplan.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,macros,$(RESULTS)/2_1_floorplan.odb flow/macros.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,pins,$(RESULTS)/2_2_macros.odb flow/pins.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,scan,$(RESULTS)/2_3_pins.odb flow/scan_replace.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,pdn,$(RESULTS)/2_4_scan.odb flow/pdn.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,global,$(RESULTS)/2_5_pdn.odb flow/global_place.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,detail,$(RESULTS)/3_2_global.odb flow/detail_place.tcl flow/scan_stitch.tcl $(FLOW_COMMON)))
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+synth: $(RESULTS)/1_2_yosys.v
+
+$(RESULTS)/1_2_yosys.v: $(STAMPS)/synth.sum
+	@mkdir -p $(LOGS)
+	$(ORFS) clean_synth > /dev/null
+	$(ORFS) $@ > $(LOGS)/1_synth.log 2>&1 || { tail -20 $(LOGS)/1_synth.log; exit 1; }
+	scripts/count_cells.sh $(REPORTS)/synth_stat.txt | tee $(REPORTS)/1_cell_count.txt
+
+# ============================================================================
+# Floorplan: die, macros, pins, scan flops, grid
+# ============================================================================
+floorplan: $(RESULTS)/2_5_pdn.odb
+
+# stage(odb, script, stamp)
+define stage
+$(RESULTS)/$(1): $(STAMPS)/$(3).sum
+	@mkdir -p $(LOGS)
+	$(OPENROAD) $(2) > $(LOGS)/$(basename $(1)).log 2>&1 || { tail -20 $(LOGS)/$(basename $(1)).log; exit 1; }
+endef
+
+$(eval $(call stage,2_1_floorplan.odb,flow/floorplan.tcl,floorplan))
+$(eval $(call stage,2_2_macros.odb,flow/macros.tcl,macros))
+$(eval $(call stage,2_3_pins.odb,flow/pins.tcl,pins))
+$(eval $(call stage,2_4_scan.odb,flow/scan_replace.tcl,scan))
+$(eval $(call stage,2_5_pdn.odb,flow/pdn.tcl,pdn))
+
+# ============================================================================
+# Placement
+# ============================================================================
+place: $(RESULTS)/3_4_placed.odb
+
+$(eval $(call stage,3_2_global.odb,flow/global_place.tcl,global))
+$(eval $(call stage,3_4_placed.odb,flow/detail_place.tcl,detail))
+
+place-timing: $(RESULTS)/3_4_placed.odb
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/report_placed.tcl > $(LOGS)/3_5_report.log 2>&1 || { tail -20 $(LOGS)/3_5_report.log; exit 1; }
+	@cat $(REPORTS)/3_5_timing_summary.txt
+
+# ============================================================================
+# Checks
+# ============================================================================
+check-placed: $(RESULTS)/3_4_placed.odb
+	scripts/check_placed.sh $(RESULTS)/3_4_placed.odb
+
+check-floorplan: $(RESULTS)/3_4_placed.odb
+	PXM_ODB=$(RESULTS)/3_4_placed.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+early: $(RESULTS)/3_4_placed.odb
+	signoff run signoff/pxm.toml --early $(RESULTS)/3_4_placed.odb --out build/flow/early
+
+# Synthesis through placement, then the placed-design checks
+ci-flow: place check-placed check-floorplan
+
+clean-flow:
+	rm -rf $(BUILD_DIR)
+
+# ============================================================================
+# CI
+# ============================================================================
+# The checks of every landing: sign-off's RTL groups with mutants, the flow
+# through placement with its checks, and the early constraint run.
+.PHONY: test signoff-rtl
+test: signoff-rtl ci-flow early
+
+signoff-rtl:
+	signoff run signoff/pxm.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out build/ci/signoff
+
+# ============================================================================
+# Later stages, own checks and models
+# ============================================================================
+include flow/backend.mk
+include scripts/checks.mk
+include flow/model.mk

@@ -1,0 +1,68 @@
+# ============================================================================
+# backend.mk : clock trees, routing and final views of pxm
+# ============================================================================
+
+# Included at the end of the Makefile, whose stamp and stage rules it uses.
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_NAME    := RM_IHPSG13_1P_1024x64_c2_bm_bist
+OBJECTS      := $(BUILD_DIR)/base/objects/ihp-sg13g2/pxm/base
+REPORT_TCL   := flow/clock_report.tcl flow/timing_report.tcl
+
+.PHONY: cts route finish gds
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+$(eval $(call stamp,cts,$(RESULTS)/3_4_placed.odb flow/cts.tcl $(REPORT_TCL) $(FLOW_COMMON)))
+$(eval $(call stamp,grt,$(RESULTS)/4_cts.odb flow/global_route.tcl flow/timing_report.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,drt,$(RESULTS)/5_1_grt.odb flow/detail_route.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,final,$(RESULTS)/5_2_route.odb flow/finish.tcl $(REPORT_TCL) $(FLOW_COMMON)))
+
+# ============================================================================
+# Clock trees and routing
+# ============================================================================
+cts:   $(RESULTS)/4_cts.odb
+route: $(RESULTS)/5_2_route.odb
+
+$(eval $(call stage,4_cts.odb,flow/cts.tcl,cts))
+$(eval $(call stage,5_1_grt.odb,flow/global_route.tcl,grt))
+$(eval $(call stage,5_2_route.odb,flow/detail_route.tcl,drt))
+
+# ============================================================================
+# Final database, reports and picture
+# ============================================================================
+finish: $(RESULTS)/6_final.gds
+
+# The picture needs a Qt platform.
+$(RESULTS)/6_final.odb: $(STAMPS)/final.sum
+	@mkdir -p $(LOGS)
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/finish.tcl > $(LOGS)/6_final.log 2>&1 || { tail -20 $(LOGS)/6_final.log; exit 1; }
+
+$(RESULTS)/6_final.def $(RESULTS)/6_final.v: $(RESULTS)/6_final.odb
+
+# ============================================================================
+# GDS
+# ============================================================================
+# The technology file names its LEFs relative to the DEF's folder: a DEF
+# streamed from elsewhere loses its vias with only a warning.
+gds: $(RESULTS)/6_final.gds
+
+$(OBJECTS)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
+	@mkdir -p $(OBJECTS)
+	cp $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(OBJECTS)/klayout_tech.lef
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+	    --template $< --output $@ --reference-dir $(RESULTS) \
+	    --lef-files $(OBJECTS)/klayout_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	                $(PLATFORM_DIR)/lef/$(SRAM_NAME).lef \
+	    --map-files $(PLATFORM_DIR)/sg13g2.map
+
+# The SRAM's GDS holds empty bit-cell placeholders, which the merge may keep.
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def $(OBJECTS)/klayout.lyt
+	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+	klayout -zz -rd design_name=pxm -rd in_def=$(RESULTS)/6_final.def \
+	    -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/$(SRAM_NAME).gds" \
+	    -rd seal_file="" -rd layer_map="" -rd out_file=$(RESULTS)/6_1_merged.gds \
+	    -rd tech_file=$(OBJECTS)/klayout.lyt \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/6_gds.log 2>&1 || { tail -20 $(LOGS)/6_gds.log; exit 1; }
+	mv $(RESULTS)/6_1_merged.gds $@

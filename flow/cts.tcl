@@ -1,0 +1,375 @@
+# ============================================================================
+# cts.tcl : register and macro clock trees, post-tree repair
+# ============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/clock_report.tcl
+source $flow_dir/timing_report.tcl
+
+load_stage 3_4_placed.odb
+set block  [ord::get_db_block]
+
+# ============================================================================
+# Cells across the macros
+# ============================================================================
+# Over an SRAM only Metal5 is free, and it runs across, so a net whose cells
+# sit on opposite sides of a macro must detour through a channel and the
+# spine. The placed database has about 900 such nets: tie cells put on the
+# far side of the macro whose pin they hold, and repair buffers put on a
+# straight line over a macro column and legalized into the channels. The
+# global router did not clear them in 20 iterations. Ties move beside their
+# pin, and the other cells of such nets move to the spine edge of their
+# column, at the same height.
+set macro_boxes [lmap macro [sram_instances] {$macro getBBox}]
+
+# A straight segment that runs over a macro for more than 20 um
+proc over_macro {x0 y0 x1 y1} {
+    global macro_boxes
+    set reach [um 20]
+    foreach box $macro_boxes {
+        if {$x0 == $x1} {
+            if {$x0 > [$box xMin] && $x0 < [$box xMax] &&
+                min(max($y0, $y1), [$box yMax]) - max(min($y0, $y1), [$box yMin]) > $reach} { return 1 }
+        } elseif {$y0 > [$box yMin] && $y0 < [$box yMax] &&
+                  min(max($x0, $x1), [$box xMax]) - max(min($x0, $x1), [$box xMin]) > $reach} { return 1 }
+    }
+    return 0
+}
+
+# Both L-shaped routes between two points run over a macro
+proc blocked {from to} {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set first  [expr {[over_macro $x0 $y0 $x0 $y1] || [over_macro $x0 $y1 $x1 $y1]}]
+    set second [expr {[over_macro $x0 $y0 $x1 $y0] || [over_macro $x1 $y0 $x1 $y1]}]
+    return [expr {$first && $second}]
+}
+
+proc pin_point {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    return [list $x $y]
+}
+
+set row_height_dbu [um 3.78]
+set moved_ties 0
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_tie* [[$inst getMaster] getName]] || [$inst isFixed]} continue
+    set loads {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isInputSignal]} { lappend loads $load }
+        }
+    }
+    if {[llength $loads] != 1} continue
+    set load [lindex $loads 0]
+    lassign [pin_point $load] x y
+    set target_y $y
+    if {[[[$load getInst] getMaster] isBlock]} {
+        # Into the channel that the pin faces
+        set box [[$load getInst] getBBox]
+        if {$y - [$box yMin] < [$box yMax] - $y} {
+            set target_y [expr {[$box yMin] - $row_height_dbu - [um 1]}]
+        } else {
+            set target_y [expr {[$box yMax] + [um 1]}]
+        }
+    }
+    set box [$inst getBBox]
+    if {![blocked [list [$box xMin] [$box yMin]] [list $x $target_y]]} continue
+    $inst setLocation $x $target_y
+    incr moved_ties
+}
+
+set core [$block getCoreArea]
+set moved_cells 0
+for {set pass 0} {$pass < 3} {incr pass} {
+    set moved_now 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$inst isFixed] || [string match sg13g2_tie* [$master getName]]} continue
+        set box [$inst getBBox]
+        set point [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set column ""
+        foreach macro_box $macro_boxes {
+            if {[lindex $point 0] > [$macro_box xMin] && [lindex $point 0] < [$macro_box xMax]} {
+                set column $macro_box
+            }
+        }
+        if {$column eq ""} continue
+        set crossing 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 20} continue
+            foreach other [$net getITerms] {
+                if {[$other getInst] eq $inst} continue
+                if {[blocked $point [pin_point $other]]} { set crossing 1; break }
+            }
+            if {$crossing} break
+        }
+        if {!$crossing} continue
+        if {[$column xMin] == [$core xMin]} {
+            set x [expr {[$column xMax] + [um 10]}]
+        } else {
+            set x [expr {[$column xMin] - [um 10] - [$master getWidth]}]
+        }
+        $inst setLocation $x [$box yMin]
+        incr moved_now
+    }
+    incr moved_cells $moved_now
+    if {!$moved_now} break
+}
+puts "moved beside their pins: $moved_ties ties; moved to the spine: $moved_cells cells"
+
+# ============================================================================
+# Scan enable
+# ============================================================================
+# The functional SDC holds scan_en at 0, which leaves its net of some 12,000
+# SCE pins unbuffered and the shift paths out of hold repair. The flow lets it
+# switch from here on, so it gets a buffer tree and the chains get hold cells.
+# Its own paths stay untimed: both sign-off modes hold it constant, and its
+# input delays on two clocks would otherwise make fabric-to-core paths.
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+estimate_parasitics -placement
+repair_design -verbose
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+
+# ============================================================================
+# Macro clock pins off the register tree
+# ============================================================================
+# The tree builder would balance the SRAMs with the registers. Their clock
+# pins are held apart while the register tree is built, and get an early
+# branch of their own below. A second tree builder run in one session stops
+# with CTS-0065, so that branch is built by hand.
+set clock_net [$block findNet core_clk]
+set macro_clock_pins {}
+foreach macro [sram_instances] {
+    set pin [$macro findITerm A_CLK]
+    if {[$pin getNet] ne $clock_net} {
+        error "[$macro getName]/A_CLK is not on core_clk"
+    }
+    $pin disconnect
+    lappend macro_clock_pins $pin
+}
+
+# ============================================================================
+# Register trees
+# ============================================================================
+# Liberty's fanout limit of 8 binds clock nets too, so leaf clusters hold at
+# most 8 sinks. The flags are given in full: a partial list would drop the rest.
+set cts_args {
+    -buf_list                     {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+    -root_buf                     sg13g2_buf_16
+    -sink_clustering_enable
+    -sink_clustering_size         8
+    -sink_clustering_max_diameter 60
+    -distance_between_buffers     100
+    -repair_clock_nets
+    -apply_ndr                    none
+}
+clock_tree_synthesis {*}$cts_args
+
+# The tree builder leaves the root of a small gated subtree above the fanout
+# limit (one drove 16 sinks). Such loads are split into groups of eight by
+# position, each behind a buffer of its own, so every sink keeps the same
+# number of stages.
+set split_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set box [[$iterm getInst] getBBox]
+            lappend loads [list [$box xMin] [$box yMin] [$iterm getInst] [$iterm getMTerm]]
+        }
+    }
+    if {[llength $loads] <= 8} continue
+    set loads [lsort -integer -index 0 $loads]
+    set groups [expr {([llength $loads] + 7) / 8}]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    for {set group 0} {$group < $groups} {incr group} {
+        set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+        set pins [lmap member $members {get_pins "[[lindex $member 2] getName]/[[lindex $member 3] getName]"}]
+        set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 0}]] / [llength $members]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
+        set name clock_split_${split_nets}_$group
+        insert_buffer -net [$net getName] -load_pins $pins -buffer_cell sg13g2_buf_8 \
+            -buffer_name $name -net_name ${name}_net -location [list [dbu $x] [dbu $y]]
+    }
+    incr split_nets
+}
+puts "clock nets split for fanout: $split_nets"
+
+# ============================================================================
+# Macro clock branch
+# ============================================================================
+# A buffered branch of its own runs from a root buffer beside the clock port
+# along the north band to a hub in the spine at the ring pair B channel, then
+# along the spine and each pin channel, where only rows are, to a leaf buffer
+# that drives the two A_CLK pins on either side. Every branch has the same
+# number of stages, so the banks see about the same insertion delay.
+# Repeaters stand about 400 um apart.
+proc clock_buffer {name master x y input} {
+    set block  [ord::get_db_block]
+    set inst   [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set output [odb::dbNet_create $block ${name}_clock]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect $input
+    [$inst findITerm X] connect $output
+    $inst setLocation [um $x] [um $y]
+    $inst setPlacementStatus PLACED
+    return $output
+}
+
+# Buffers spread evenly along a path of corner points; the last one stands at
+# the path's end. Returns the net of the last buffer.
+proc repeater_chain {prefix input path stages last_master} {
+    set length 0.0
+    set segments {}
+    for {set i 0} {$i + 3 < [llength $path]} {incr i 2} {
+        lassign [lrange $path $i [expr {$i + 3}]] x0 y0 x1 y1
+        set span [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        lappend segments [list $x0 $y0 $x1 $y1 $length $span]
+        set length [expr {$length + $span}]
+    }
+    set net $input
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+        set distance [expr {$length * $stage / $stages}]
+        foreach segment $segments {
+            lassign $segment x0 y0 x1 y1 start span
+            if {$distance <= $start + $span + 1e-6} break
+        }
+        set fraction [expr {$span > 0 ? ($distance - $start) / $span : 0.0}]
+        set x [expr {$x0 + ($x1 - $x0) * $fraction}]
+        set y [expr {$y0 + ($y1 - $y0) * $fraction}]
+        set master [expr {$stage == $stages ? $last_master : "sg13g2_buf_8"}]
+        set net [clock_buffer ${prefix}_$stage $master $x $y $net]
+    }
+    return $net
+}
+
+set core        [$block getCoreArea]
+set port_box    [[$block findBTerm core_clk] getBBox]
+set port_y      [dbu [$port_box yMin]]
+set core_left   [dbu [$core xMin]]
+set spine_x     [expr {([dbu [$core xMin]] + [dbu [$core xMax]]) / 2.0}]
+set repeater_pitch 400.0
+
+# Pin channels: the A_CLK pins of each column and pair, facing each other
+set channels [dict create]
+foreach macro [sram_instances] {
+    set box [[$macro findITerm A_CLK] getBBox]
+    set x [dbu [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [dbu [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set column [expr {$x < $spine_x ? "west" : "east"}]
+    set core_y [expr {$y - [dbu [$core yMin]]}]
+    foreach pair {table_pair ring_pair_b ring_pair_a} {
+        lassign [set $pair] bottom top
+        if {$core_y >= $bottom && $core_y <= $top} break
+    }
+    dict lappend channels "$pair $column" [list $x $y [$macro findITerm A_CLK]]
+}
+if {[dict size $channels] != 6} { error "expected six macro pin channels, found [dict size $channels]" }
+set hub_y [expr {[tcl::mathop::+ {*}[lmap pin [dict get $channels "ring_pair_b west"] {lindex $pin 1}]] / 2.0}]
+
+set root_net [clock_buffer macro_clock_root sg13g2_buf_16 [expr {$core_left + 2.0}] $port_y $clock_net]
+set trunk_path [list [expr {$core_left + 2.0}] $port_y $spine_x $port_y $spine_x $hub_y]
+set trunk_length [expr {$spine_x - $core_left + abs($port_y - $hub_y)}]
+set hub_net [repeater_chain macro_clock_trunk $root_net $trunk_path \
+                 [expr {int(ceil($trunk_length / $repeater_pitch))}] sg13g2_buf_16]
+
+set branch_stages 0
+dict for {channel pins} $channels {
+    lassign [lindex $pins 0] x
+    set y [expr {[tcl::mathop::+ {*}[lmap pin $pins {lindex $pin 1}]] / [llength $pins]}]
+    set length [expr {abs($x - $spine_x) + abs($y - $hub_y)}]
+    set branch_stages [expr {max($branch_stages, int(ceil($length / $repeater_pitch)))}]
+}
+dict for {channel pins} $channels {
+    lassign [lindex $pins 0] x
+    set y [expr {[tcl::mathop::+ {*}[lmap pin $pins {lindex $pin 1}]] / [llength $pins]}]
+    set leaf_net [repeater_chain macro_clock_[join $channel _] $hub_net \
+                      [list $spine_x $hub_y $spine_x $y $x $y] $branch_stages sg13g2_buf_8]
+    foreach pin $pins {
+        [lindex $pin 2] connect $leaf_net
+    }
+}
+detailed_placement
+save_stage 4_0_trees.odb
+
+# ============================================================================
+# Macro clock lead
+# ============================================================================
+# The macros are clocked about 0.5 ns ahead of their capture registers at the
+# slow corner. A branch that comes out faster than that is slowed by buffers
+# at its root, each about 0.1 ns.
+set ::clock_tree_built 1
+read_sdc $flow_dir/pxm_func.sdc
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+estimate_parasitics -placement
+
+set lead_target 0.5
+set lead [macro_lead slow]
+puts [format "macro clock lead at the slow corner: %.3f ns" $lead]
+
+proc add_macro_delay {count} {
+    global core_left port_y
+    set block [ord::get_db_block]
+    for {set i 0} {$i < $count} {incr i} {
+        set index 1
+        while {[$block findInst macro_clock_delay_$index] ne "NULL"} { incr index }
+        set first_pin [[$block findInst macro_clock_trunk_1] findITerm A]
+        set input [$first_pin getNet]
+        $first_pin disconnect
+        $first_pin connect [clock_buffer macro_clock_delay_$index sg13g2_buf_8 [expr {$core_left + 10.0}] $port_y $input]
+    }
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+# One buffer first, to measure its share, then the rest in a few steps
+set step 0.0
+set rounds 0
+while {$lead > $lead_target + 0.05 && $rounds < 4} {
+    set count [expr {$step > 0.01 ? max(1, int(round(($lead - $lead_target) / $step))) : 1}]
+    add_macro_delay $count
+    set before $lead
+    set lead [macro_lead slow]
+    set step [expr {($before - $lead) / $count}]
+    incr rounds
+    puts [format "macro clock lead after %d more delay buffers: %.3f ns" $count $lead]
+}
+if {$lead < $lead_target - 0.15} {
+    puts [format "WARNING macro clock lead %.3f ns is short of %.3f ns" $lead $lead_target]
+}
+
+clock_report $reports_dir/4_1_clock_tree.txt
+timing_summary $reports_dir/4_1_timing_tree.txt "tree built"
+
+# ============================================================================
+# Timing repair at both corners
+# ============================================================================
+# Port budgets follow the built tree, so the SDC is read again before repair.
+# About 200 pins, mostly clock-gate enables that run far to their gates,
+# still broke the slew limit after the tree, so the electrical repair is
+# repeated here.
+repair_design -verbose
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -verbose
+repair_timing -hold  -hold_margin  0.05 -verbose
+
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+clock_report $reports_dir/4_clock_tree.txt
+timing_summary $reports_dir/4_timing.txt "after tree repair"
+report_cts -out_file $reports_dir/4_cts.txt
+
+save_stage 4_cts.odb

@@ -1,0 +1,95 @@
+# ============================================================================
+# macros.tcl : SRAM columns, pin channels and keep-outs
+# ============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage 2_1_floorplan.odb
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+set core_left   [dbu [$core xMin]]
+set core_right  [dbu [$core xMax]]
+set core_bottom [dbu [$core yMin]]
+
+set master [[ord::get_db] findMaster $sram]
+set macro_width  [dbu [$master getWidth]]
+set macro_height [dbu [$master getHeight]]
+
+# ============================================================================
+# Macro placement
+# ============================================================================
+# The lower macro of a pair is mirrored about x so that its pin edge faces up.
+# Both pin edges then face the channel between the two.
+set unplaced [lmap inst [sram_instances] {$inst getName}]
+foreach slot $macro_slots {
+    lassign $slot pair column level pattern
+    set matches [lsearch -all -inline -glob $unplaced $pattern]
+    if {[llength $matches] != 1} {
+        error "macro slot $pair $column $level: pattern $pattern matches [llength $matches] instances"
+    }
+    set name [lindex $matches 0]
+    set unplaced [lsearch -all -inline -not -exact $unplaced $name]
+
+    set pair_bottom [expr {$core_bottom + [lindex [set $pair] 0]}]
+    if {$level eq "lower"} {
+        set y $pair_bottom
+        set orient MX
+    } else {
+        set y [expr {$pair_bottom + $macro_height + $channel_height}]
+        set orient R0
+    }
+    set x [expr {$column eq "west" ? $core_left : $core_right - $macro_width}]
+
+    place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+    puts [format "%-40s %-11s %-4s %-5s (%9.3f, %9.3f) %s" $name $pair $column $level $x $y $orient]
+}
+if {[llength $unplaced]} {
+    error "macros without a slot: $unplaced"
+}
+
+# ============================================================================
+# Keep-outs
+# ============================================================================
+proc add_blockage {x0 y0 x1 y1 soft} {
+    set blockage [odb::dbBlockage_create [ord::get_db_block] [um $x0] [um $y0] [um $x1] [um $y1]]
+    if {$soft} { $blockage setSoft }
+}
+
+# Pin channels are hard keep-outs. The capture registers are fixed there by
+# script before placement, and repair buffers cannot be legalized into them,
+# so the channels stay free for the return buses and the macro clock leaves.
+# The backs of neighbouring pairs get a hard keep-out across their gap.
+foreach pair {table_pair ring_pair_b ring_pair_a} {
+    set pair_bottom [expr {$core_bottom + [lindex [set $pair] 0]}]
+    set channel_bottom [expr {$pair_bottom + $macro_height}]
+    set channel_top    [expr {$channel_bottom + $channel_height}]
+    set pair_top       [expr {$channel_top + $macro_height}]
+    foreach x0 [list $core_left [expr {$core_right - $macro_width}]] {
+        set x1 [expr {$x0 + $macro_width}]
+        add_blockage $x0 $channel_bottom $x1 $channel_top 0
+        if {$pair ne "ring_pair_a"} {
+            set next_bottom [expr {$core_bottom + [lindex [set [dict get {table_pair ring_pair_b ring_pair_b ring_pair_a} $pair]] 0]}]
+            add_blockage $x0 $pair_top $x1 $next_bottom 0
+        }
+    }
+}
+
+# Halo on the spine side of each macro
+set halo 5.0
+foreach inst [sram_instances] {
+    set box [$inst getBBox]
+    set y0 [dbu [$box yMin]]
+    set y1 [dbu [$box yMax]]
+    if {[dbu [$box xMin]] <= $core_left} {
+        add_blockage [dbu [$box xMax]] $y0 [expr {[dbu [$box xMax]] + $halo}] $y1 0
+    } else {
+        add_blockage [expr {[dbu [$box xMin]] - $halo}] $y0 [dbu [$box xMin]] $y1 0
+    }
+    $inst setPlacementStatus FIRM
+}
+
+# A row that ends within a micron of a macro edge loses its rail to the
+# macro's Metal1 obstruction, so it is cut as well.
+cut_rows -halo_width_x $halo -halo_width_y 1.0
+
+save_stage 2_2_macros.odb

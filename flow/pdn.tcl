@@ -1,0 +1,76 @@
+# ============================================================================
+# pdn.tcl : Metal1 rails, Metal5 straps and TopMetal1 supply pins
+# ============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage 2_4_scan.odb
+
+# ============================================================================
+# Supply nets
+# ============================================================================
+add_global_connection -net VDD -pin_pattern {^VDD$}       -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$}       -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ============================================================================
+# Rails, TopMetal1 straps and SRAM grid
+# ============================================================================
+# TopMetal2 stays free for the chip, so there is no ring. The TopMetal1
+# straps run the full core height and are the block's supply pins.
+set row_height   3.78
+set rail_width   0.44
+set strap_width  2.2
+set strap_pitch  [expr {8 * $row_height}]
+set strap_offset [expr {$row_height - $strap_width / 2.0}]
+set strap_space  [expr {$row_height - $strap_width}]
+set top_width    6.0
+set top_pitch    60.0
+
+define_pdn_grid -name core_grid -voltage_domains CORE -pins TopMetal1
+add_pdn_stripe -grid core_grid -layer Metal1    -width $rail_width -followpins
+add_pdn_stripe -grid core_grid -layer TopMetal1 -width $top_width -pitch $top_pitch -offset 15.0
+add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
+
+pdngen
+
+# ============================================================================
+# Metal5 straps over the rows and across the SRAMs
+# ============================================================================
+# pdngen takes a strap layer that runs parallel to the rails for a missing
+# connection and stops in channel repair, so the Metal5 straps are drawn here
+# and joined by a second pass over the existing shapes. Each strap lies over
+# a rail of its own net (VDD on odd row edges, VSS on even ones), and a pitch
+# of eight rows keeps that parity. Rails and straps are not joined directly:
+# a via stack along a whole rail would close Metal2 to Metal4 at that row.
+set block  [ord::get_db_block]
+set core   [$block getCoreArea]
+set metal5 [[[ord::get_db] getTech] findLayer Metal5]
+set half   [expr {[um $strap_width] / 2}]
+foreach {net_name first_edge} {VDD 1 VSS 2} {
+    set net   [$block findNet $net_name]
+    set swire [odb::dbSWire_create $net ROUTED]
+    for {set edge $first_edge} {1} {incr edge 8} {
+        set y [expr {[$core yMin] + [um [expr {$edge * $row_height}]]}]
+        if {$y + $half > [$core yMax]} break
+        odb::dbSBox_create $swire $metal5 [$core xMin] [expr {$y - $half}] [$core xMax] [expr {$y + $half}] STRIPE
+    }
+}
+
+pdngen -reset
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name strap_grid -existing
+add_pdn_connect -grid strap_grid -layers {Metal4 Metal5}
+add_pdn_connect -grid strap_grid -layers {Metal5 TopMetal1}
+pdngen
+
+foreach net {VDD VSS} {
+    check_power_grid -net $net -floorplanning
+}
+
+save_stage 2_5_pdn.odb

@@ -1,0 +1,143 @@
+# ============================================================================
+# pxm_func.sdc : functional-mode constraints of pxm
+# ============================================================================
+
+source /opt/signoff/sdc.tcl
+
+# ============================================================================
+# Clocks
+# ============================================================================
+create_clock -name core_clk   -period 9.434  [get_ports core_clk]
+create_clock -name fabric_clk -period 13.333 [get_ports fabric_clk]
+
+set_clock_uncertainty -setup 0.28 [get_clocks core_clk]
+set_clock_uncertainty -hold  0.04 [get_clocks core_clk]
+set_clock_uncertainty -setup 0.40 [get_clocks fabric_clk]
+set_clock_uncertainty -hold  0.04 [get_clocks fabric_clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ============================================================================
+# Mode
+# ============================================================================
+# Functional mode holds the scan controls low, which selects the functional
+# data inputs of every scan flop and the reset synchronizer output.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# ============================================================================
+# Port electrical environment
+# ============================================================================
+set clock_ports [get_ports {core_clk fabric_clk}]
+set data_inputs [all_inputs -no_clocks]
+
+set_driving_cell -lib_cell sg13g2_buf_8 -pin X $clock_ports
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X $data_inputs
+set_load 0.020 [all_outputs]
+set_max_transition 1.2 [current_design]
+
+# ============================================================================
+# core_clk interfaces
+# ============================================================================
+set core_arrival [at_mean_arrival core_clk]
+set core_half    [expr {9.434 / 2.0}]
+
+# Source and panel streams
+set stream_inputs  [get_ports {src_valid src_data[*] src_sof src_eol pnl_ready}]
+set stream_outputs [get_ports {src_ready pnl_valid pnl_data[*] pnl_sof pnl_eol}]
+set_input_delay  {*}$core_arrival -max 3.8 $stream_inputs
+set_input_delay  {*}$core_arrival -min 0.0 $stream_inputs
+set_output_delay {*}$core_arrival -max 3.8 $stream_outputs
+set_output_delay {*}$core_arrival -min 0.0 $stream_outputs
+
+# Memory test, reset, test controls and scan chains 0 to 6
+set core_inputs  [get_ports {bist_start core_rst_n test_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_outputs [get_ports {bist_done bist_fail scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay  {*}$core_arrival -max $core_half $core_inputs
+set_input_delay  {*}$core_arrival -min 0.0        $core_inputs
+set_output_delay {*}$core_arrival -max $core_half $core_outputs
+set_output_delay {*}$core_arrival -min 0.0        $core_outputs
+
+# ============================================================================
+# fabric_clk interfaces
+# ============================================================================
+set fabric_arrival [at_mean_arrival fabric_clk]
+set fabric_half    [expr {13.333 / 2.0}]
+
+# AHB-Lite slave
+set ahb_inputs  [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hmastlock ahb_hready ahb_hwdata[*]}]
+set ahb_outputs [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
+set_input_delay  {*}$fabric_arrival -max 6.7 $ahb_inputs
+set_input_delay  {*}$fabric_arrival -min 0.0 $ahb_inputs
+set_output_delay {*}$fabric_arrival -max 6.7 $ahb_outputs
+set_output_delay {*}$fabric_arrival -min 0.0 $ahb_outputs
+
+# Bus reset, interrupt and scan chain 7
+set fabric_inputs  [get_ports {fabric_rst_n scan_in[7]}]
+set fabric_outputs [get_ports {irq scan_out[7]}]
+set_input_delay  {*}$fabric_arrival -max $fabric_half $fabric_inputs
+set_input_delay  {*}$fabric_arrival -min 0.0          $fabric_inputs
+set_output_delay {*}$fabric_arrival -max $fabric_half $fabric_outputs
+set_output_delay {*}$fabric_arrival -min 0.0          $fabric_outputs
+
+# scan_en feeds both domains.
+set_input_delay {*}$fabric_arrival -max $fabric_half -add_delay [get_ports scan_en]
+set_input_delay {*}$fabric_arrival -min 0.0          -add_delay [get_ports scan_en]
+
+# ============================================================================
+# Asynchronous inputs and clock-domain crossings
+# ============================================================================
+# ============================================================================
+# Asynchronous reset
+# ============================================================================
+set reset_sync_input [get_pins {u_reset_sync.u_sync.stage1_q*/D}]
+
+# core_rst_n is asserted and released asynchronously. In this mode it reaches
+# only the first stage of its synchronizer, and the bound keeps the wire short.
+set_max_delay 9.434 -ignore_clock_latency -from [get_ports core_rst_n] -to $reset_sync_input
+# An asynchronous input has no hold relation to core_clk.
+set_false_path -hold -from [get_ports core_rst_n] -to $reset_sync_input
+
+# ============================================================================
+# Clock-domain crossings
+# ============================================================================
+set core_sync_inputs   [get_pins {u_regs.u_crossing.u_request_sync.stage1_q*/D}]
+set fabric_sync_inputs [get_pins {u_regs.u_crossing.u_acknowledge_sync.stage1_q*/D
+                                  u_regs.u_crossing.u_core_reset_sync.stage1_q*/D
+                                  u_regs.u_irq_sync.stage1_q*/D}]
+set request_payload    [get_cells {u_regs.u_crossing.core_command* u_regs.u_crossing.core_address*
+                                   u_regs.u_crossing.core_wdata*}]
+set response_payload   [get_cells {u_regs.u_crossing.rdata*}]
+
+# The access request is a level held until acknowledged and is sampled by a
+# two-stage synchronizer. One core period bounds its skew to the payload.
+set_max_delay 9.434 -ignore_clock_latency -from [get_clocks fabric_clk] -to $core_sync_inputs
+# The synchronizer resolves the hold relation of the request.
+set_false_path -hold -from [get_clocks fabric_clk] -to $core_sync_inputs
+
+# Command, address and write data are loaded with the request and held until
+# the acknowledge. The core reads them two edges after the request arrives,
+# so one core period is the most they may take.
+set_max_delay 9.434 -ignore_clock_latency -from $request_payload -to [get_clocks core_clk]
+# The held payload is stable whenever the core samples it.
+set_false_path -hold -from $request_payload -to [get_clocks core_clk]
+
+# Acknowledge, core-running status and interrupt are levels sampled by
+# two-stage synchronizers in the fabric domain, bounded to one fabric period.
+set_max_delay 13.333 -ignore_clock_latency -from [get_clocks core_clk] -to $fabric_sync_inputs
+# The synchronizers resolve the hold relation of these levels.
+set_false_path -hold -from [get_clocks core_clk] -to $fabric_sync_inputs
+
+# Read data is held while the acknowledge is high, and the fabric side reads
+# it two edges after the acknowledge arrives: one fabric period at most.
+set_max_delay 13.333 -ignore_clock_latency -from $response_payload -to [get_clocks fabric_clk]
+# The held read data is stable whenever the fabric side samples it.
+set_false_path -hold -from $response_payload -to [get_clocks fabric_clk]

@@ -1,0 +1,32 @@
+.. ============================================================================
+.. README.rst : table of flow runs of pxm
+.. ============================================================================
+
+=========
+Flow runs
+=========
+
+Each run that decided something has a record beside this table. Timing is at
+the slow corner (1.08 V, 125 C) for setup and the fast corner for hold, with
+5% OCV and the SDC's uncertainty. Placement figures use ideal clocks and
+placement parasitics. Cells are standard cells from synthesis without ABC
+buffers (scripts/count_cells.sh). Area is placed standard-cell area, and
+utilization is standard cells and macros over the core.
+
+.. table:: Runs
+
+   =====  ======================  =============  ==========  =========  =========  ========  =========  ===  =====================  ==========================
+   Run    Netlist                 Stage reached  WNS (ns)    TNS (ns)   Hold (ns)  Overflow  DRC        Ant  Area (mm2) / util      Record
+   =====  ======================  =============  ==========  =========  =========  ========  =========  ===  =====================  ==========================
+   p1     depth 16, 39,638 cells  placed         -6.819      -830.5     -0.008     n/a       not run    n/a  1.218 / 48.0%          place_p1_head_select.rst
+   p2     depth 16                global place   n/a         n/a        n/a        32.8% *   not run    n/a  n/a                    place_p2_layers.rst
+   p3     depth 12, 34,826 cells  placed         -1.773      -2.742     +0.008     32.4% *   not run    n/a  1.043 / 46.1%          place_p3_src_ready.rst
+   p4     depth 12, 34,826 cells  placed         -1.767      -83.44     +0.007     32.4% *   not run    n/a  1.043 / 46.1%          place_p4_rails.rst
+   p6     depth 12, 35,246 cells  placed         -0.143      -2.6       +0.014     32.5% *   not run    n/a  1.05 / 46.2%           place_p6_channels.rst
+   c3     p3 database             clock trees    -1.717      -1.740     +0.050     n/a       not run    n/a  1.196 / 47.8%          cts_c3_c4.rst
+   c4     p4 database             clock trees    -1.752      -3.073     +0.050     n/a       not run    n/a  1.200 / 47.8%          cts_c3_c4.rst
+   g3     c3 database             global route   stopped     n/a        n/a        not clear not run    n/a  n/a                    cts_c3_c4.rst
+   =====  ======================  =============  ==========  =========  =========  ========  =========  ===  =====================  ==========================
+
+\* The placer's routability estimate: the share of routing tiles over
+capacity on Metal2 to Metal5, not a global-route result.
