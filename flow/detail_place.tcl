@@ -29,8 +29,10 @@ repair_design
 # to about -2 ns in a minute, so the tree starts from a near-closed design.
 repair_timing -setup -skip_last_gasp
 
+# repair_design puts wire buffers on straight lines, some over a macro pair,
+# where the nearest free row can lie 400 um away: the channels are keep-outs.
 set_placement_padding -global -left 1 -right 1
-detailed_placement
+detailed_placement -max_displacement {1000 500}
 check_placement -verbose
 global_connect
 

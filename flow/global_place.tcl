@@ -100,6 +100,69 @@ foreach capture [lsort -integer -index 0 $captures] {
 }
 puts "capture registers fixed: [llength $captures]"
 
+# ============================================================================
+# Tie cells of the SRAM pins
+# ============================================================================
+# Every tied macro input (test port, A_BM, A_DLY) has a tie cell of its own.
+# The channels are hard keep-outs, so each tie is fixed in a channel row
+# beside its pin, beyond the capture registers' rows; placed elsewhere its
+# net would cross the macro, where only Metal5 is free.
+set ties {}
+foreach macro [sram_instances] {
+    foreach pin [$macro getITerms] {
+        set net [$pin getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        foreach iterm [$net getITerms] {
+            set tie [$iterm getInst]
+            if {[string match sg13g2_tie* [[$tie getMaster] getName]] && ![$tie isFixed]} {
+                set pin_box [$pin getBBox]
+                lappend ties [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] $tie $pin]
+            }
+        }
+    }
+}
+
+set tie_rows_first 7
+set tie_rows_last  14
+set placed_ties 0
+foreach entry [lsort -integer -index 0 $ties] {
+    lassign $entry pin_x inst pin
+    if {[$inst isFixed]} continue
+    set macro     [$pin getInst]
+    set macro_box [$macro getBBox]
+    set pin_box   [$pin getBBox]
+    set pins_down [expr {[$pin_box yMin] == [$macro_box yMin]}]
+    set width     [[$inst getMaster] getWidth]
+
+    set first_row [expr {int(floor(([$macro_box yMin] - [$core yMin]) / double([um $row_height])))}]
+    if {!$pins_down} {
+        set first_row [expr {int(ceil(([$macro_box yMax] - [$core yMin]) / double([um $row_height])))}]
+    }
+    set wanted [expr {$pin_x - $width / 2}]
+    set wanted [expr {[$core xMin] + round(($wanted - [$core xMin]) / double([um $site_width])) * [um $site_width]}]
+    set wanted [expr {max($wanted, [$macro_box xMin])}]
+    set wanted [expr {min($wanted, [$macro_box xMax] - $width)}]
+
+    set best {}
+    for {set step $tie_rows_first} {$step <= $tie_rows_last} {incr step} {
+        set row_index [expr {$pins_down ? $first_row - $step : $first_row + $step - 1}]
+        set y [expr {[$core yMin] + $row_index * [um $row_height]}]
+        set x [expr {max($wanted, [dict exists $occupied $y] ? [dict get $occupied $y] : $wanted)}]
+        set shift [expr {$x - $wanted}]
+        if {$x + $width > [$macro_box xMax] || [row_at $x $y] eq "NULL"} continue
+        if {![llength $best] || $shift < [lindex $best 0]} { set best [list $shift $x $y] }
+        if {$shift == 0} break
+    }
+    if {![llength $best]} { error "no channel row free for tie [$inst getName]" }
+    lassign $best shift x y
+    $inst setOrient [[row_at $x $y] getOrient]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    dict set occupied $y [expr {$x + $width}]
+    incr placed_ties
+}
+puts "SRAM tie cells fixed: $placed_ties"
+
 save_stage 3_1_captures.odb
 
 # ============================================================================

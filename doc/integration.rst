@@ -1,0 +1,83 @@
+.. ============================================================================
+.. integration.rst : notes for chip integration of pxm
+.. ============================================================================
+
+=============================================
+PXM Subpixel Mapper: Integration Notes
+=============================================
+
+1 Views
+=======
+
+The block is delivered as a hard macro with the views below, built by
+``make signoff`` from the repository. The timing views are written one
+corner to a session, because with several corners loaded the fast view
+takes the slow corner's clock-to-output and hides hold misses at the chip.
+
+.. table:: Views
+
+   =============  =================================================
+   View           Contents
+   =============  =================================================
+   GDS            full layout, no TopMetal2
+   LEF            abstract with pins on the die edge and TopMetal1
+   Liberty        slow, typical and fast timing models
+   Verilog        routed netlist with scan
+   SPEF           extracted parasitics at each corner
+   SDC            func and shift modes
+   =============  =================================================
+
+2 Power
+=======
+
+The block's supply pins are its vertical TopMetal1 straps, 6 um wide at a
+60 um pitch, alternating VDD and VSS, so each net has a strap every 120 um.
+The block draws nothing on TopMetal2. The chip is expected to run horizontal
+TopMetal2 straps of each net at a pitch of 200 um or less and to drop vias
+wherever they cross the block's straps of the same net. The block's static
+IR-drop limit of 3% on each rail is its own share and is analysed with the
+feed points at those crossings. The chip's own drop down to the TopMetal2
+straps comes on top and must be budgeted at the chip level.
+
+3 Clocks and resets
+===================
+
+core_clk and fabric_clk are asynchronous and enter on the west edge. The
+block's core-clock insertion delay and skew are given in the run records.
+The SRAMs are clocked about 0.5 ns ahead of the register tree inside the
+block, and the chip needs to do nothing for that.
+
+core_rst_n may be asserted and released asynchronously. It must be held low
+for at least 16 core_clk cycles and 8 fabric_clk cycles with both clocks
+running. fabric_rst_n is the bus's HRESETn and must be released
+synchronously to fabric_clk; its minimum length is 2 fabric_clk cycles.
+
+4 Port timing
+=============
+
+Port budgets count from the mean clock arrival at the block's registers.
+
+.. table:: Budgets
+
+   ==================  ====================  ====================
+   Ports               Input delay           Output delay
+   ==================  ====================  ====================
+   src_*, pnl_*        3.8 ns of 9.434 ns    3.8 ns of 9.434 ns
+   ahb_*               6.7 ns of 13.333 ns   6.7 ns of 13.333 ns
+   other, functional   half period           half period
+   all, scan shift     quarter of 40 ns      quarter of 40 ns
+   ==================  ====================  ====================
+
+Drivers are taken as sg13g2_buf_4 (sg13g2_buf_8 on clocks) and loads as
+20 fF. Every AHB output comes from a register, and src_ready and pnl_valid
+come from registers.
+
+5 Test
+======
+
+test_mode is 1 in every test mode and bypasses the core reset synchronizer.
+scan_en selects shift; the SRAM enables are held low while it is 1, so
+shifting never writes the tables. Chains 0 to 6 are clocked by core_clk and
+chain 7 by fabric_clk. The memory test is started by bist_start with
+CTRL.ENABLE at 0 and reports on bist_done and bist_fail; it overwrites the
+tables, which software writes again afterwards.

@@ -1,0 +1,149 @@
+.. ============================================================================
+.. plan.rst : floorplan, clocking, power and test structure of pxm
+.. ============================================================================
+
+=============================================
+PXM Subpixel Mapper: Implementation Plan
+=============================================
+
+1 Floorplan
+===========
+
+1.1 Outline
+-----------
+
+The block is one flat level in IHP SG13G2. The die is 2,510 um wide and
+3,765 um tall, 1.5 times as tall as wide, and the core is inset by 24.96 um
+on every side (2,460.08 by 3,715.08 um, 9.139 mm2).
+
+The outline was sized from the plan's estimate of 1.41 mm2 of routed
+standard cells and the twelve macros (12 x 784.48 x 336.46 um = 3.167 mm2)
+at 50% utilization. The measured areas so far are given below. Placement run
+p6 gives 46.2%, and the clock trees add about 1.7 points (run c4), so the
+routed design is expected close to the 50% target. The outline is confirmed
+or changed at RTL freeze from the routed area.
+
+.. table:: Areas
+
+   ==============================  ============  ==========================
+   Item                            Area (mm2)    Source
+   ==============================  ============  ==========================
+   SRAM macros                     3.167         LEF size
+   standard cells, synthesized     0.96          synthesis, depth 12
+   standard cells, placed          1.05          run p6 (scan flops, repair)
+   standard cells, clock trees     1.20          run c4
+   core                            9.139         floorplan
+   ==============================  ============  ==========================
+
+1.2 Regions
+-----------
+
+The floorplan follows the data flow from the north edge into the macro field
+and back. Macros stand in two columns flush with the west and east core
+edges. Each pair is an R0 macro over an MX macro, so both pin edges face a
+100 um channel. A pair is 2 x 336.46 + 100 = 772.92 um tall, and each pair
+region is 775 um. The backs of neighbouring pairs abut across a 20 um hard
+keep-out. The spine between the columns is 2,460.08 - 2 x 784.48 = 891.12 um
+wide.
+
+.. table:: Regions (core coordinates)
+
+   ============  ================  ========================================================
+   Region        y (um)            Contents
+   ============  ================  ========================================================
+   North band    2,545 to 3,715    line writer, reorder queue, blend, arbiter, crossbar
+   Ring pair A   1,770 to 2,545    ring banks 0 and 1 (west), 2 and 3 (east)
+   Ring pair B   975 to 1,750      ring banks 4 and 5 (west), 6 and 7 (east)
+   Table pair    180 to 955        row table and descriptor 0 (west), descriptors 1 and 2
+   South band    0 to 180          AHB slave, registers, crossing, MBIST
+   ============  ================  ========================================================
+
+The pin channels are hard placement keep-outs. The A_DOUT capture registers
+are fixed in the channel rows nearest their pins before global placement, so
+the read stage loses only a short stub, and no other cell is legalized into
+a channel. Rows that end within 1 um of a macro edge are cut, because the
+macro's Metal1 obstruction removes their rail.
+
+1.3 Pins
+--------
+
+The pixel streams are on the north edge in the order of the interface
+specification, Section 3.2, on Metal2 at a 4.8 um pitch: the source group
+from x = 680 um above the writer, the panel group from x = 1,567 um above the
+blend. The core-clock group (clock, reset, memory test, test controls, scan
+chains 0 to 6) is on the west edge 200 um into the north band. The AHB-Lite
+group with fabric_clk, fabric_rst_n, irq and scan chain 7 is on the west
+edge within the south band, at a 1.68 um pitch on Metal3.
+
+2 Clocking
+==========
+
+2.1 Trees
+---------
+
+core_clk has two trees. The register tree is built by the tree builder with
+clusters of at most eight sinks, because IHP's Liberty limits fanout to 8 on
+clock nets too, and buffers about 100 um apart. The twelve macros' A_CLK pins
+are taken off that tree and hung on a branch of their own: a trunk from the
+root beside the clock port to a hub in the spine, then one leaf buffer in
+each pin channel driving the two facing macros. The branch is delayed at its
+root until the macros lead the register tree by about 0.5 ns at the slow
+corner. fabric_clk has its own tree over the south band.
+
+2.2 Macro clock lead
+--------------------
+
+The lead serves both the read stage and the macro input hold. The read stage
+launches at the macro clock and captures at the register clock, so a lead L
+adds L to its budget. The macro inputs launch at the register clock and are
+held against the macro clock, so the lead also adds L to their hold margin.
+
+.. table:: Read stage at the slow corner
+
+   ==============================================  ===========
+   Item                                            ns
+   ==============================================  ===========
+   period                                          9.434
+   setup uncertainty                               -0.280
+   clock to A_DOUT, with 5% late derate            -7.65
+   capture register setup and stub                 -0.33
+   slack with no lead (placement, ideal clocks)    +1.17
+   ==============================================  ===========
+
+After 5% OCV on both trees only part of the lead can be counted. The
+measured lead after the tree is 0.33 to 0.62 ns at the slow corner and 0.32
+to 0.58 ns at the fast one (run c4). The A_DIN pins need up to 1.05 ns of
+hold at the slow corner, so a few delay cells remain at the macro inputs;
+the plan budgets them at about 1.5% of cell area inside the 6% ceiling.
+
+2.3 Grant loop
+--------------
+
+The grant loop (request registers, bank decode, write-first and
+lowest-port priority, merge compare, grant, hold or advance) is one cycle
+and is not pipelined. With the request registers beside the arbiter it
+closes with +1.33 ns at placement (run p6).
+
+3 Power grid
+============
+
+The grid has Metal1 rails on every row, horizontal Metal5 straps 2.2 um wide
+every eight rows (30.24 um) across the standard cells and across the
+macros' vertical Metal4 supply pins (VDD!, VDDARRAY!, VSS!), and vertical
+TopMetal1 straps 6 um wide at a 60 um pitch, alternating VDD and VSS. The
+TopMetal1 straps are the block's supply pins. TopMetal2 is left to the chip
+and the block draws nothing on it. Rails join the grid under the TopMetal1
+straps. The chip feeds the grid where its TopMetal2 straps cross the block's
+TopMetal1 straps (integration notes, Section 2). Static IR drop is limited to
+3% on each rail.
+
+4 Test structure
+================
+
+Full scan covers both domains in eight chains. Chains 0 to 6 hold the
+core_clk flops, 1,436 each in run p6, and chain 7 the 174 fabric_clk flops.
+No chain mixes domains, and no chain ends on the first stage of a
+synchronizer. Flops are replaced by scan flops before the grid is built and
+stitched by location after global placement. Clock gates are sg13g2_slgcp_1
+cells with SCE on scan_en, so gated clocks run during shift, and the SRAM
+enables are held low during shift. Shift runs at 25 MHz in both domains.
