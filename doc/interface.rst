@@ -350,9 +350,9 @@ IDLE and BUSY transfers complete with OKAY and no wait state.
    ===============  ========================================================
    Address          Contents
    ===============  ========================================================
-   0x0000-0x001F    control and status registers (Section 7.2)
-   0x2000-0x3FFF    row table, entry e at 0x2000 + 8e
-   0x8000-0xDFFF    descriptors, descriptor d at 0x8000 + 8d
+   0x0000-0x001F    control and status registers       (Section 7.2)
+   0x2000-0x3FFF    row table, entry e at 0x2000       + 8e
+   0x8000-0xDFFF    descriptors, descriptord           at 0x8000 + 8d
    ===============  ========================================================
 
 7.2 Registers
@@ -363,18 +363,18 @@ the crossing and takes wait states.
 
 .. table:: Registers
 
-   ========  ============  ======  ========  ===================================================
-   Offset    Name          Access  Reset     Fields
-   ========  ============  ======  ========  ===================================================
-   0x00      ID            RO      0x50584D01 identification
-   0x04      CTRL          RW      0         bit 0 ENABLE
-   0x08      STATUS        RO      0         bit 0 FRAME_ACTIVE, bit 1 BIST_ACTIVE, bits 25:16 current row
-   0x0C      ROW_GROUPS    RW      1440      bits 10:0, groups a row
-   0x10      PANEL_ROWS    RW      720       bits 9:0, rows a frame
-   0x14      FRAME_LINES   RW      720       bits 10:0, source lines a frame
-   0x18      IRQ_STATUS    RW1C    0         bit 0 FRAME_DONE, bit 1 SOURCE_EARLY
-   0x1C      IRQ_ENABLE    RW      0         bits 1:0, enables of IRQ_STATUS
-   ========  ============  ======  ========  ===================================================
+   ======  ===========  ======  ==========  ======================================================
+   Offset  Name         Access  Reset       Fields
+   ======  ===========  ======  ==========  ======================================================
+   0x00    ID           RO      0x50584D01  identification
+   0x04    CTRL         RW      0           bit 0 ENABLE
+   0x08    STATUS       RO      0           bit 0 FRAME_ACTIVE, bit 1 BIST_ACTIVE, bits 25:16 row
+   0x0C    ROW_GROUPS   RW      1440        bits 10:0, groups a row
+   0x10    PANEL_ROWS   RW      720         bits 9:0, rows a frame
+   0x14    FRAME_LINES  RW      720         bits 10:0, source lines a frame
+   0x18    IRQ_STATUS   RW1C    0           bit 0 FRAME_DONE, bit 1 SOURCE_EARLY
+   0x1C    IRQ_ENABLE   RW      0           bits 1:0, enables of IRQ_STATUS
+   ======  ===========  ======  ==========  ======================================================
 
 Writes to RO registers and to reserved bits have no effect; reserved bits
 read 0. When a status event and a write of 1 to clear it fall in the same

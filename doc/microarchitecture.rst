@@ -2,9 +2,9 @@
 .. microarchitecture.rst : units, pipeline and internal interfaces of pxm
 .. ============================================================================
 
-====================================
+======================================
 PXM Subpixel Mapper: Microarchitecture
-====================================
+======================================
 
 1 Units
 =======

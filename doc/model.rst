@@ -104,13 +104,13 @@ separately (Section 4.4).
 
 .. table:: Sustained rate against REORDER_DEPTH
 
-   =============  =======  ===========  ======  =====  ============  =============
-   REORDER_DEPTH  Minimum  1st centile  Median  Max    Margin on 3.0 Row 0, frame 2
-   =============  =======  ===========  ======  =====  ============  =============
-   12             3.671    3.681        3.750   4.000  +22.4 %       2.327
-   16             3.671    3.681        3.750   4.000  +22.4 %       2.327
-   24             3.671    3.681        3.750   4.000  +22.4 %       2.327
-   =============  =======  ===========  ======  =====  ============  =============
+   =============  =======  ===========  ======  =====  =============  =============
+   REORDER_DEPTH  Minimum  1st centile  Median  Max    Margin on 3.0  Row 0, frame 2
+   =============  =======  ===========  ======  =====  =============  =============
+   12             3.671    3.681        3.750   4.000  +22.4 %        2.327
+   16             3.671    3.681        3.750   4.000  +22.4 %        2.327
+   24             3.671    3.681        3.750   4.000  +22.4 %        2.327
+   =============  =======  ===========  ======  =====  =============  =============
 
 The distribution is the same at all three depths, as shown below.
 
