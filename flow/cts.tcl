@@ -205,6 +205,11 @@ foreach net [$block getNets] {
 }
 puts "clock nets split for fanout: $split_nets"
 
+# The lowest H-tree level can still span a millimetre or more to an isolated
+# cluster: the reset synchronizer's leaf, 1.4 mm from its driver, arrived
+# 0.5 ns after the mean. Clock wires over 300 um get repeaters.
+repair_clock_nets -max_wire_length 300
+
 # ============================================================================
 # Macro clock branch
 # ============================================================================

@@ -104,9 +104,9 @@ puts "capture registers fixed: [llength $captures]"
 # Tie cells of the SRAM pins
 # ============================================================================
 # Every tied macro input (test port, A_BM, A_DLY) has a tie cell of its own.
-# The channels are hard keep-outs, so each tie is fixed in a channel row
-# beside its pin, beyond the capture registers' rows; placed elsewhere its
-# net would cross the macro, where only Metal5 is free.
+# Each tie is fixed in a channel row beside its pin, beyond the capture
+# registers' rows; placed elsewhere its net would cross the macro, where
+# only Metal5 is free.
 set ties {}
 foreach macro [sram_instances] {
     foreach pin [$macro getITerms] {
@@ -140,8 +140,9 @@ foreach entry [lsort -integer -index 0 $ties] {
     }
     set wanted [expr {$pin_x - $width / 2}]
     set wanted [expr {[$core xMin] + round(($wanted - [$core xMin]) / double([um $site_width])) * [um $site_width]}]
-    set wanted [expr {max($wanted, [$macro_box xMin])}]
-    set wanted [expr {min($wanted, [$macro_box xMax] - $width)}]
+    # One site clear of the column ends, for the padding against the core edge
+    set wanted [expr {max($wanted, [$macro_box xMin] + [um $site_width])}]
+    set wanted [expr {min($wanted, [$macro_box xMax] - $width - [um $site_width])}]
 
     set best {}
     for {set step $tie_rows_first} {$step <= $tie_rows_last} {incr step} {
@@ -149,7 +150,7 @@ foreach entry [lsort -integer -index 0 $ties] {
         set y [expr {[$core yMin] + $row_index * [um $row_height]}]
         set x [expr {max($wanted, [dict exists $occupied $y] ? [dict get $occupied $y] : $wanted)}]
         set shift [expr {$x - $wanted}]
-        if {$x + $width > [$macro_box xMax] || [row_at $x $y] eq "NULL"} continue
+        if {$x + $width + [um $site_width] > [$macro_box xMax] || [row_at $x $y] eq "NULL"} continue
         if {![llength $best] || $shift < [lindex $best 0]} { set best [list $shift $x $y] }
         if {$shift == 0} break
     }
@@ -158,7 +159,8 @@ foreach entry [lsort -integer -index 0 $ties] {
     $inst setOrient [[row_at $x $y] getOrient]
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM
-    dict set occupied $y [expr {$x + $width}]
+    # Two free sites between ties, for the placement padding of one site a side
+    dict set occupied $y [expr {$x + $width + 2 * [um $site_width]}]
     incr placed_ties
 }
 puts "SRAM tie cells fixed: $placed_ties"
@@ -170,10 +172,10 @@ save_stage 3_1_captures.odb
 # ============================================================================
 # Timing-driven placement stops on IHP once scan flops are in the netlist, so
 # it is used only where PXM_TIMING_DRIVEN asks for it.
-# The standard cells fill about 18% of the area left by the macros. A target
-# density of 0.40 spreads them over the spine and the north band, where 0.60
-# packed them into the spine and left a third of its routing tiles short.
-set placement_args {-density 0.40 -routability_driven -pad_left 1 -pad_right 1}
+# A target density of 0.40 spread the cells over the north band but took the
+# SRAM input paths to -1.45 ns (run p8); the global-route overflow came from
+# nets across the macros, not from density, so 0.60 stays.
+set placement_args {-density 0.60 -routability_driven -pad_left 1 -pad_right 1}
 if {[info exists ::env(PXM_TIMING_DRIVEN)] && $::env(PXM_TIMING_DRIVEN)} {
     lappend placement_args -timing_driven
 }

@@ -27,11 +27,16 @@ proc route_or_stop {args} {
 # ============================================================================
 # Signals stay on Metal2 to Metal5 (set_layers in common.tcl). The
 # adjustments hold back capacity where the cell pins and rails crowd the
-# lower layers, which keeps detailed routing short.
+# lower layers, which keeps detailed routing short. Metal3 keeps 0.3 rather
+# than 0.5: it carries the channel buses to the spine, and at 0.5 the same
+# database left 58,000 gcell overflows after 20 iterations against 33,000.
+# Metal5 has no cell pins, and its straps are blockages already, so it keeps
+# its whole capacity: the last overflow sat at the mouths of the ring pair B
+# channels, where only Metal3 and Metal5 run across.
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment Metal5 0.0
 
 pin_access
 route_or_stop -congestion_iterations 100 -congestion_report_file $reports_dir/5_1_congestion.rpt -verbose

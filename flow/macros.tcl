@@ -55,10 +55,11 @@ proc add_blockage {x0 y0 x1 y1 soft} {
     if {$soft} { $blockage setSoft }
 }
 
-# Pin channels are hard keep-outs. The capture registers are fixed there by
-# script before placement, and repair buffers cannot be legalized into them,
-# so the channels stay free for the return buses and the macro clock leaves.
-# The backs of neighbouring pairs get a hard keep-out across their gap.
+# Pin channels are soft keep-outs, so their rows stay legal for the capture
+# registers and the SRAM tie cells, which are fixed there by script before
+# placement. Other cells that repair puts into a channel are moved out before
+# legalization (detail_place.tcl). The backs of neighbouring pairs get a hard
+# keep-out across their gap.
 foreach pair {table_pair ring_pair_b ring_pair_a} {
     set pair_bottom [expr {$core_bottom + [lindex [set $pair] 0]}]
     set channel_bottom [expr {$pair_bottom + $macro_height}]
@@ -66,7 +67,7 @@ foreach pair {table_pair ring_pair_b ring_pair_a} {
     set pair_top       [expr {$channel_top + $macro_height}]
     foreach x0 [list $core_left [expr {$core_right - $macro_width}]] {
         set x1 [expr {$x0 + $macro_width}]
-        add_blockage $x0 $channel_bottom $x1 $channel_top 0
+        add_blockage $x0 $channel_bottom $x1 $channel_top 1
         if {$pair ne "ring_pair_a"} {
             set next_bottom [expr {$core_bottom + [lindex [set [dict get {table_pair ring_pair_b ring_pair_b ring_pair_a} $pair]] 0]}]
             add_blockage $x0 $pair_top $x1 $next_bottom 0

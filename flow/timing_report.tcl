@@ -32,6 +32,21 @@ proc cell_areas {} {
     return [list $cells $hold $macros]
 }
 
+# Nets with more loads than the limit. The timer's own fanout count crashed
+# (signal 11 in CheckFanouts) once the design had global routes.
+proc fanout_misses {limit} {
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { incr loads }
+        }
+        if {$loads > $limit} { incr count }
+    }
+    return $count
+}
+
 proc timing_summary {path stage} {
     set report [open $path w]
     puts $report [format "%-34s %10s %10s" "$stage (ns)" slow fast]
@@ -50,7 +65,7 @@ proc timing_summary {path stage} {
     puts $report ""
     puts $report [format "%-34s %10d" "max slew violations"        [sta::max_slew_violation_count]]
     puts $report [format "%-34s %10d" "max capacitance violations" [sta::max_capacitance_violation_count]]
-    puts $report [format "%-34s %10d" "max fanout violations"      [sta::max_fanout_violation_count]]
+    puts $report [format "%-34s %10d" "nets over fanout 8"         [fanout_misses 8]]
 
     lassign [cell_areas] cells hold macros
     set core [[ord::get_db_block] getCoreArea]

@@ -25,7 +25,12 @@ utilization is standard cells and macros over the core.
    p6     depth 12, 35,246 cells  placed         -0.143      -2.6       +0.014     32.5% *   not run    n/a  1.05 / 46.2%           place_p6_channels.rst
    c3     p3 database             clock trees    -1.717      -1.740     +0.050     n/a       not run    n/a  1.196 / 47.8%          cts_c3_c4.rst
    c4     p4 database             clock trees    -1.752      -3.073     +0.050     n/a       not run    n/a  1.200 / 47.8%          cts_c3_c4.rst
-   g3     c3 database             global route   stopped     n/a        n/a        not clear not run    n/a  n/a                    cts_c3_c4.rst
+   g3     c3 database             global route   stopped     n/a        n/a        open      not run    n/a  n/a                    cts_c3_c4.rst
+   g4     c4 database             global route   n/a         n/a        n/a        33,131    not run    n/a  n/a                    cts_c3_c4.rst
+   g4b    c4, ties beside pins    global route   n/a         n/a        n/a        3,274     not run    n/a  n/a                    cts_c3_c4.rst
+   p7     depth 12, 35,246 cells  legalization   failed      n/a        n/a        32.5% *   not run    n/a  n/a                    place_p7_p8.rst
+   p8     depth 12, 35,246 cells  placed         -1.451      -103.9     +0.114     32.5% *   not run    n/a  n/a                    place_p7_p8.rst
+   p9     depth 12, 35,246 cells  placed         -0.782      -36.08     +0.114     32.5% *   not run    n/a  n/a                    place_p7_p8.rst
    =====  ======================  =============  ==========  =========  =========  ========  =========  ===  =====================  ==========================
 
 \* The placer's routability estimate: the share of routing tiles over

@@ -12,27 +12,31 @@ written over AHB-Lite, describe the mapping. The block is one flat level,
 
 ## Status
 
-The block is **not signed off**. RTL, testbench, model, constraints and the
-flow through placement are in place. Clock trees, routing, the GDS and the
-full `signoff` run are not finished, so the layout figures below are from
-placement.
+The block is **not signed off**, and no full `signoff` run has been made.
+The specification, reference model, Murphi models, RTL at full size,
+testbench and the flow through placement are in place and run in CI. The
+clock-tree and global-route stages have run on earlier placed databases
+(runs c3, c4, g3, g4 in `runs/`); detailed routing, the GDS, the power and
+IR-drop analysis, the own checks on a final layout and the production ECO
+have not run. The layout figures below are therefore from placement.
 
 The table below gives each target of the requirements against its measured
 value and the run that produced it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Sustained rate, reference layout | >= 3.0 subpixels/cycle | 3.745 (rows 24 to 71, bench); 3.671 (all rows, model) | `signoff --only bench`, commit 3f0ef05; `make model-rate` |
-| Uncontended read to reorder slot | <= 5 cycles | 5, asserted in RTL on every grant | bench, commit 3f0ef05 |
-| Cell count (synthesis, no ABC buffers) | about 31,000 | 34,826 at REORDER_DEPTH 12 | `make synth`, run 3 |
-| Setup, core_clk 9.434 ns, slow corner, OCV 5% | WNS >= 0 | -1.77 ns at placement (port-to-port path since removed) | placement run 4 |
-| Hold, fast and slow | >= 0 | +0.007 ns at placement, ideal clocks | placement run 4 |
-| Max transition | 1.2 ns (base), 0.8 ns (production) | not measured on a routed design | open |
-| Hold buffers | < 6% of cell area (base) | not measured on a routed design | open |
-| Utilization, routed | 50% | 46.1% at placement | placement run 4 |
+| Sustained rate, reference layout | >= 3.0 subpixels/cycle | 3.745 (bench, rows 24 to 71); 3.671 (model, all rows) | `signoff --only bench` at commit 3f0ef05; `make model-rate` |
+| Uncontended read to reorder slot | <= 5 cycles | 5, asserted in RTL on every grant | bench at commit 3f0ef05 |
+| Cell count (synthesis, no ABC buffers) | about 31,000 | 35,246 at REORDER_DEPTH 12 | `make synth`, run p6 |
+| Setup, core_clk 9.434 ns, slow, 5% OCV | WNS >= 0 | -0.782 ns at placement (149 endpoints, memory-test select to SRAM inputs); -0.143 ns in run p6 before the channel fix | run p9 |
+| Hold, slow and fast | >= 0 | +0.114 ns at placement; +0.050 ns after the tree (c4) | runs p9, c4 |
+| Macro clock lead over the registers | about 0.5 ns | 0.33 to 0.62 ns, slow | run c4 |
+| Max transition | 1.2 ns base, 0.8 ns production | not measured on a routed design | open |
+| Hold buffers | < 6% of cell area (base) | 0.57% after the tree | run c4 |
+| Utilization, routed | 50% | 46.2% placed (p6), 47.8% after the tree (c4) | runs p6, c4 |
 | Outline | 1.5 times as tall as wide | 2,510 x 3,765 um | floorplan |
 | Static IR drop | <= 3% a rail | not run | open |
-| Production ECO | see requirements | not started | open |
+| Production ECO | hold 60 ps, slew 0.8 ns, within allowance | not started | open |
 
 ## Tools
 
@@ -44,7 +48,7 @@ Debian package `rumur`.
 
 ## Use
 
-    make test          # the CI checks: lock, design and bench in signoff, flow through placement
+    make test          # the CI checks: signoff lock, design, bench and mutants; flow through placement
     make synth         # ORFS synthesis, cell count
     make place         # floorplan, macros, pins, scan, grid, placement
     make own-checks    # the project's own checks on the final layout
