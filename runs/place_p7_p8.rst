@@ -2,9 +2,9 @@
 .. place_p7_p8.rst : channels kept for captures and ties
 .. ============================================================================
 
-================================================
+===================================================
 Runs p7 and p8: channels kept for captures and ties
-================================================
+===================================================
 
 Run p7 made the pin channels hard keep-outs and lowered the target density
 to 0.40. Legalization then failed::
