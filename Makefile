@@ -117,7 +117,24 @@ clean-flow:
 test: signoff-rtl ci-flow early
 
 signoff-rtl:
-	signoff run signoff/pxm.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out build/ci/signoff
+	signoff run signoff/pxm.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/ci/signoff
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+# The whole level from RTL to GDS, sign-off's every check, then the
+# project's own checks. signoff/pxm.toml reads the default build folder.
+.PHONY: signoff power-sources
+power-sources: $(BUILD_DIR)/power.toml
+
+$(BUILD_DIR)/power.toml: $(RESULTS)/2_5_pdn.odb scripts/power_sources.tcl
+	PXM_ODB=$(RESULTS)/2_5_pdn.odb PXM_OUT=$@ $(OPENROAD) scripts/power_sources.tcl > $(LOGS)/power_sources.log 2>&1 || { tail -20 $(LOGS)/power_sources.log; exit 1; }
+
+signoff: finish power-sources
+	status=0; \
+	signoff run signoff/pxm.toml -j $(NUM_CORES) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 # ============================================================================
 # Later stages, own checks and models

@@ -30,14 +30,17 @@ takes the slow corner's clock-to-output and hides hold misses at the chip.
 2 Power
 =======
 
-The block's supply pins are its vertical TopMetal1 straps, 6 um wide at a
-60 um pitch, alternating VDD and VSS, so each net has a strap every 120 um.
+The block's supply pins are its vertical TopMetal1 straps, 6 um wide and
+alternating VSS and VDD every 30 um, so each net has a strap every 60 um.
 The block draws nothing on TopMetal2. The chip is expected to run horizontal
 TopMetal2 straps of each net at a pitch of 200 um or less and to drop vias
 wherever they cross the block's straps of the same net. The block's static
 IR-drop limit of 3% on each rail is its own share and is analysed with the
 feed points at those crossings. The chip's own drop down to the TopMetal2
-straps comes on top and must be budgeted at the chip level.
+straps comes on top and must be budgeted at the chip level. The analysis
+takes the chip's VDD straps at y = 100 um + k x 200 um and its VSS straps
+100 um above them (scripts/power_sources.tcl), which gives about 780 feed
+points a net.
 
 3 Clocks and resets
 ===================

@@ -177,3 +177,12 @@ sources. A bank registers A_MEN and A_REN at the edge at which the macro
 samples them, and its capture register loads A_DOUT one edge later. A read
 whose inputs are registered at edge k is therefore held in the capture
 register from edge k+2.
+
+Each bank registers its own copy of the memory-test select beside its
+macro, loaded from the sequencer's select of the next cycle. A single select
+register drove about 1,800 select inputs across both macro columns and
+missed setup at placement by 0.78 ns. The copies turn to the test port one
+cycle after a test starts, so the sequencer issues its first access one
+cycle after the start, and they fall with the sequencer's own state at the
+end of the test. The copies carry the keep attribute, since synthesis would
+otherwise merge the twelve equal registers.

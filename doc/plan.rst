@@ -130,8 +130,8 @@ closes with +1.33 ns at placement (run p6).
 The grid has Metal1 rails on every row, horizontal Metal5 straps 2.2 um wide
 every eight rows (30.24 um) across the standard cells and across the
 macros' vertical Metal4 supply pins (VDD!, VDDARRAY!, VSS!), and vertical
-TopMetal1 straps 6 um wide at a 60 um pitch, alternating VDD and VSS. The
-TopMetal1 straps are the block's supply pins. TopMetal2 is left to the chip
+TopMetal1 straps 6 um wide, alternating VSS and VDD every 30 um (a 60 um
+pitch for each net). The TopMetal1 straps are the block's supply pins. TopMetal2 is left to the chip
 and the block draws nothing on it. Rails join the grid under the TopMetal1
 straps. The chip feeds the grid where its TopMetal2 straps cross the block's
 TopMetal1 straps (integration notes, Section 2). Static IR drop is limited to

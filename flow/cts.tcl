@@ -55,6 +55,70 @@ proc pin_point {iterm} {
 }
 
 set row_height_dbu [um 3.78]
+
+# SRAM tie pins: up to eight neighbouring pins on one edge share one tie,
+# which stands in the channel at their middle. With one tie a pin, about 200
+# ties a macro did not fit the channel rows, were legalized into the spine,
+# and their nets filled the channel mouths of ring pair B.
+proc macro_edge {macro point} {
+    set box [$macro getBBox]
+    lassign $point x y
+    set distances [list [expr {$y - [$box yMin]}] bottom [expr {[$box yMax] - $y}] top \
+                        [expr {$x - [$box xMin]}] left [expr {[$box xMax] - $x}] right]
+    return [lindex [lsort -integer -stride 2 -index 0 $distances] 1]
+}
+
+set merged_ties 0
+foreach macro [sram_instances] {
+    set tied [dict create]
+    foreach iterm [$macro getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] != 2} continue
+        foreach other [$net getITerms] {
+            set master [[$other getInst] getMaster]
+            if {$other ne $iterm && [string match sg13g2_tie* [$master getName]]} {
+                set point [pin_point $iterm]
+                dict lappend tied "[$master getName] [macro_edge $macro $point]" \
+                    [list {*}$point $iterm [$other getInst]]
+            }
+        }
+    }
+    dict for {key pins} $tied {
+        set edge [lindex $key 1]
+        set along [expr {$edge in {bottom top} ? 0 : 1}]
+        set pins [lsort -integer -index $along $pins]
+        for {set first 0} {$first < [llength $pins]} {incr first 8} {
+            set group [lrange $pins $first [expr {$first + 7}]]
+            set keeper [lindex $group 0 3]
+            foreach keeper_pin [$keeper getITerms] {
+                if {[$keeper_pin isOutputSignal]} break
+            }
+            set keeper_net [$keeper_pin getNet]
+            foreach member [lrange $group 1 end] {
+                lassign $member x y iterm tie
+                set old_net [$iterm getNet]
+                $iterm disconnect
+                $iterm connect $keeper_net
+                odb::dbInst_destroy $tie
+                odb::dbNet_destroy $old_net
+                incr merged_ties
+            }
+            # A tie that placement fixed in the channel is legalized again
+            # at its new place.
+            $keeper setPlacementStatus PLACED
+            set middle [expr {([lindex $group 0 $along] + [lindex $group end $along]) / 2}]
+            set box [$macro getBBox]
+            switch $edge {
+                bottom { $keeper setLocation $middle [expr {[$box yMin] - $row_height_dbu - [um 1]}] }
+                top    { $keeper setLocation $middle [expr {[$box yMax] + [um 1]}] }
+                left   { $keeper setLocation [expr {[$box xMin] - [um 5]}] $middle }
+                right  { $keeper setLocation [expr {[$box xMax] + [um 1]}] $middle }
+            }
+        }
+    }
+}
+puts "SRAM ties merged away: $merged_ties"
+
 set moved_ties 0
 foreach inst [$block getInsts] {
     if {![string match sg13g2_tie* [[$inst getMaster] getName]] || [$inst isFixed]} continue
@@ -205,10 +269,6 @@ foreach net [$block getNets] {
 }
 puts "clock nets split for fanout: $split_nets"
 
-# The lowest H-tree level can still span a millimetre or more to an isolated
-# cluster: the reset synchronizer's leaf, 1.4 mm from its driver, arrived
-# 0.5 ns after the mean. Clock wires over 300 um get repeaters.
-repair_clock_nets -max_wire_length 300
 
 # ============================================================================
 # Macro clock branch

@@ -24,12 +24,11 @@ proc drc_count {path} {
 # ============================================================================
 # Detailed route
 # ============================================================================
-# The thread count comes from the command line (openroad -threads).
+# The thread count comes from the command line (openroad -threads), and the
+# layers, Metal2 to Metal5, from set_layers in common.tcl.
 set route_args [list \
     -output_drc           $reports_dir/5_2_route_drc.rpt \
     -output_maze          $results_dir/5_2_maze.log \
-    -bottom_routing_layer [lindex $signal_layers 0] \
-    -top_routing_layer    [lindex $signal_layers 1] \
     -drc_report_iter_step 5 \
     -verbose              1]
 detailed_route {*}$route_args
@@ -37,11 +36,12 @@ detailed_route {*}$route_args
 # ============================================================================
 # Antennas
 # ============================================================================
-# Each repair needs another routing pass over the nets it touched.
+# Each repair needs another routing pass over the nets it touched. After
+# detailed routing the repair takes one iteration (GRT-0121).
 set antenna_passes 0
 while {[check_antennas] > 0 && $antenna_passes < 3} {
     incr antenna_passes
-    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
     detailed_route {*}$route_args
 }
 set antenna_nets [check_antennas -report_file $reports_dir/5_2_antennas.txt]

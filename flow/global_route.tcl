@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/timing_report.tcl
+source $flow_dir/clock_report.tcl
 
 set ::clock_tree_built 1
 load_stage 4_cts.odb
@@ -45,6 +46,20 @@ estimate_parasitics -global_routing
 timing_summary $reports_dir/5_1_timing_routed.txt "global route"
 
 # ============================================================================
+# Macro clock lead with routed parasitics
+# ============================================================================
+# cts.tcl sets the lead with placement parasitics. With global-route
+# parasitics the register tree came out 0.2 ns faster and the macro branch
+# 0.2 ns slower, so the lead fell from 0.45 ns to about 0. Taking delay
+# buffers out here crashed remove_buffers inside incremental routing
+# (GlobalRouter::removeNet), so the stage reports the lead and leaves it.
+set lead [macro_lead slow]
+puts [format "macro clock lead with global-route parasitics: %.3f ns" $lead]
+if {$lead < 0.35} {
+    puts [format "WARNING macro clock lead %.3f ns is short of 0.5 ns at the slow corner" $lead]
+}
+
+# ============================================================================
 # Repair with global-route parasitics
 # ============================================================================
 repair_design -verbose
@@ -70,5 +85,6 @@ global_connect
 
 estimate_parasitics -global_routing
 timing_summary $reports_dir/5_1_timing.txt "global route repaired"
+clock_report $reports_dir/5_1_clock_tree.txt
 
 save_stage 5_1_grt.odb

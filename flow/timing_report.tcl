@@ -32,7 +32,7 @@ proc cell_areas {} {
     return [list $cells $hold $macros]
 }
 
-# Nets with more loads than the limit. The timer's own fanout count crashed
+# Nets with more loads than the limit, antenna diodes aside. The timer's own fanout count crashed
 # (signal 11 in CheckFanouts) once the design had global routes.
 proc fanout_misses {limit} {
     set count 0
@@ -40,7 +40,9 @@ proc fanout_misses {limit} {
         if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
         set loads 0
         foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} { incr loads }
+            if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+                incr loads
+            }
         }
         if {$loads > $limit} { incr count }
     }

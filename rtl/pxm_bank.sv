@@ -18,7 +18,7 @@ module pxm_bank #(
   input  logic [WIDTH-1:0] din,
 
   // Memory test port
-  input  logic             bist_active,
+  input  logic             bist_select_next,
   input  logic             bist_men,
   input  logic             bist_wen,
   input  logic             bist_ren,
@@ -39,11 +39,30 @@ module pxm_bank #(
   logic [9:0]       select_addr;
   logic [WIDTH-1:0] select_din;
 
-  assign select_men  = bist_active ? bist_men  : men;
-  assign select_wen  = bist_active ? bist_wen  : wen;
-  assign select_ren  = bist_active ? bist_ren  : ren;
-  assign select_addr = bist_active ? bist_addr : addr;
-  assign select_din  = bist_active ? bist_din  : din;
+  // The select is registered beside the macro. One select register in the
+  // memory-test sequencer drove about 1,800 select inputs in twelve macro
+  // columns and missed setup at placement by 0.78 ns. Each bank keeps its
+  // own copy, and the keep attribute stops synthesis from merging the twelve
+  // equal registers. bist_select_next is the sequencer's select of the next
+  // cycle, so the copy falls with the sequencer's own at the end of a test;
+  // it rises one cycle after the test starts, and the sequencer's first
+  // access comes one cycle later to match.
+  logic bist_select_q;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      bist_select_q <= 1'b0;
+    end else begin
+      bist_select_q <= bist_select_next;
+    end
+  end
+
+  assign select_men  = bist_select_q ? bist_men  : men;
+  assign select_wen  = bist_select_q ? bist_wen  : wen;
+  assign select_ren  = bist_select_q ? bist_ren  : ren;
+  assign select_addr = bist_select_q ? bist_addr : addr;
+  assign select_din  = bist_select_q ? bist_din  : din;
 
   // --------------------------------------------------------------------------
   // Macro

@@ -12,6 +12,7 @@ module pxm_mbist (
   output logic                bist_done,
   output logic                bist_fail,
   output logic                bist_active,
+  output logic                bist_select_next,
 
   // Broadcast to every bank
   output logic                bist_men,
@@ -38,6 +39,7 @@ module pxm_mbist (
   // --------------------------------------------------------------------------
 
   logic       active_q;
+  logic       start_q;
   logic       issuing_q;
   logic [2:0] element_q;
   logic       second_q;
@@ -70,7 +72,9 @@ module pxm_mbist (
     element_next = element_q;
     second_next  = second_q;
     address_next = bist_addr;
-    if (start_test) begin
+    // The first access comes one cycle after the start, when the banks'
+    // registered selects have turned to the test port.
+    if (start_q) begin
       issue_next   = 1'b1;
       element_next = ELEMENT_W0;
       second_next  = 1'b0;
@@ -108,10 +112,12 @@ module pxm_mbist (
 
   always_ff @(posedge core_clk or negedge reset_n) begin
     if (!reset_n) begin
+      start_q   <= 1'b0;
       issuing_q <= 1'b0;
       element_q <= ELEMENT_W0;
       second_q  <= 1'b0;
     end else begin
+      start_q   <= start_test;
       issuing_q <= issue_next;
       element_q <= element_next;
       second_q  <= second_next;
@@ -211,6 +217,10 @@ module pxm_mbist (
   end
 
   assign bist_active = active_q;
+
+  // The banks register this, so that their selects equal active_q from the
+  // cycle after the start and fall with it at the end.
+  assign bist_select_next = active_q & ~last_stage3_q;
   assign bist_done   = done_q;
   assign bist_fail   = fail_q;
 

@@ -31,6 +31,7 @@ utilization is standard cells and macros over the core.
    p7     depth 12, 35,246 cells  legalization   failed      n/a        n/a        32.5% *   not run    n/a  n/a                    place_p7_p8.rst
    p8     depth 12, 35,246 cells  placed         -1.451      -103.9     +0.114     32.5% *   not run    n/a  n/a                    place_p7_p8.rst
    p9     depth 12, 35,246 cells  placed         -0.782      -36.08     +0.114     32.5% *   not run    n/a  n/a                    place_p7_p8.rst
+   p10    depth 12, 36,093 cells  placed         -0.095      -0.668     -0.011     32.5% *   not run    n/a  n/a                    place_p10.rst
    =====  ======================  =============  ==========  =========  =========  ========  =========  ===  =====================  ==========================
 
 \* The placer's routability estimate: the share of routing tiles over

@@ -1,7 +1,7 @@
 # ============================================================================
 # pxm.toml : sign-off configuration of the pxm level
 # ============================================================================
-include = "signoff/pxm.limits.toml"
+include = ["signoff/pxm.limits.toml", "signoff/power.toml"]
 design  = "design.json"
 
 [files]
@@ -19,3 +19,18 @@ sdc  = ["flow/pxm_func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["flow/pxm_shift.sdc"]
+
+# ============================================================================
+# Timing
+# ============================================================================
+[[timing.macro_pin]]
+name   = ["u_bank_*.u_sram.u_macro/A_DOUT*"]
+reason = "The SRAM Liberty gives A_DOUT a max_capacitance of 6.4e-14 in a library whose unit is the pF, 64 fF written in farads, which no load meets; each output drives one capture register beside the pin."
+
+# ============================================================================
+# Generated views
+# ============================================================================
+# The feed points of the static drop analysis come from the grid.
+[[rebuilt]]
+committed = "signoff/power.toml"
+built     = "build/pxm/power.toml"

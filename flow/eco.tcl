@@ -1,0 +1,155 @@
+# ============================================================================
+# eco.tcl : repair on extracted parasitics of the routed database
+# ============================================================================
+
+# The route stages repair against estimates. Extracted parasitics of the
+# routed database differ from them (routing detours, antenna diodes added
+# after the last repair), and this stage repairs what remains: slew and
+# capacitance, then setup at the slow corner and hold at the fast corner.
+# Only new and resized cells move; only nets whose pins changed or moved
+# lose their wires, and the router rebuilds those.
+
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/timing_report.tcl
+source $flow_dir/clock_report.tcl
+
+set ::clock_tree_built 1
+load_stage 5_2_route.odb
+set block [ord::get_db_block]
+
+# Shift paths stay in hold repair, as in the route stages.
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+
+# ============================================================================
+# Extracted parasitics
+# ============================================================================
+# The resizer estimates the nets that it changes from placement; every other
+# net keeps its extracted parasitics. The extraction before the repair runs
+# in a session of its own (extract.tcl), since it drops the router's patches
+# from the database that this stage saves.
+proc read_extracted {spef} {
+    read_spef -corner slow $spef
+    read_spef -corner fast $spef
+}
+
+set spef_before $results_dir/5_3_before_eco.spef
+exec env PXM_STAGE=5_2_route.odb PXM_SPEF=$spef_before \
+    openroad -exit -no_init -threads [thread_count] $flow_dir/extract.tcl >@ stdout 2>@ stderr
+estimate_parasitics -placement
+read_extracted $spef_before
+timing_summary $reports_dir/5_3_timing_before.txt "routed, extracted, before repair"
+
+# ============================================================================
+# Net and cell signatures
+# ============================================================================
+# A net's signature is each of its pins with the cell's master, place and
+# orientation: a net whose signature changes loses its wires.
+proc net_signature {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
+                          [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [list PORT [$bterm getName]]
+    }
+    return [lsort $pins]
+}
+
+proc cell_signature {inst} {
+    return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+set net_before [dict create]
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set net_before [$net getName] [net_signature $net]
+}
+set cell_before [dict create]
+foreach inst [$block getInsts] {
+    dict set cell_before [$inst getName] [cell_signature $inst]
+}
+
+# ============================================================================
+# Repair
+# ============================================================================
+remove_fillers
+global_route -start_incremental
+
+# Slew and capacitance first, with margin, since the new buffers' own wires
+# are estimated.
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+repair_timing -hold  -hold_margin  0.05 -verbose
+
+# Cells that kept their master stay where they are; new and resized cells
+# are legalized around them.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {[dict exists $cell_before $name] && [dict get $cell_before $name] eq [cell_signature $inst]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ============================================================================
+# Reroute the changed nets
+# ============================================================================
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {[dict exists $net_before $name] && [dict get $net_before $name] eq [net_signature $net]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr rerouted
+}
+puts "nets to reroute: $rerouted"
+global_route -end_incremental -congestion_report_file $reports_dir/5_3_congestion.rpt
+
+set route_args [list \
+    -output_drc           $reports_dir/5_3_eco_drc.rpt \
+    -output_maze          $results_dir/5_3_maze.log \
+    -drc_report_iter_step 5 \
+    -verbose              1]
+detailed_route {*}$route_args
+
+set antenna_passes 0
+while {[check_antennas] > 0 && $antenna_passes < 3} {
+    incr antenna_passes
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+    detailed_route {*}$route_args
+}
+set antenna_nets [check_antennas -report_file $reports_dir/5_3_antennas.txt]
+global_connect
+
+if {![design_is_routed]} {
+    error "nets left unrouted after the repair"
+}
+
+# ============================================================================
+# Result on extracted parasitics
+# ============================================================================
+save_stage 5_3_eco.odb
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results_dir/5_3_after_eco.spef
+read_extracted $results_dir/5_3_after_eco.spef
+timing_summary $reports_dir/5_3_timing_after.txt "routed, extracted, after repair"
+set summary [open $reports_dir/5_3_eco_summary.txt w]
+puts $summary [format "%-26s %8d" "nets rerouted" $rerouted]
+puts $summary [format "%-26s %8d" "antenna repair passes" $antenna_passes]
+puts $summary [format "%-26s %8d" "nets with antenna faults" $antenna_nets]
+close $summary

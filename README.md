@@ -27,9 +27,9 @@ value and the run that produced it.
 |---|---|---|---|
 | Sustained rate, reference layout | >= 3.0 subpixels/cycle | 3.745 (bench, rows 24 to 71); 3.671 (model, all rows) | `signoff --only bench` at commit 3f0ef05; `make model-rate` |
 | Uncontended read to reorder slot | <= 5 cycles | 5, asserted in RTL on every grant | bench at commit 3f0ef05 |
-| Cell count (synthesis, no ABC buffers) | about 31,000 | 35,246 at REORDER_DEPTH 12 | `make synth`, run p6 |
-| Setup, core_clk 9.434 ns, slow, 5% OCV | WNS >= 0 | -0.782 ns at placement (149 endpoints, memory-test select to SRAM inputs); -0.143 ns in run p6 before the channel fix | run p9 |
-| Hold, slow and fast | >= 0 | +0.114 ns at placement; +0.050 ns after the tree (c4) | runs p9, c4 |
+| Cell count (synthesis, no ABC buffers) | about 31,000 | 36,093 at REORDER_DEPTH 12 | `make synth`, run p10 |
+| Setup, core_clk 9.434 ns, slow, 5% OCV | WNS >= 0 | -0.095 ns at placement (13 endpoints, arbiter to reorder queue; within 5% of the period) | run p10 |
+| Hold, slow and fast | >= 0 | -0.011 ns at placement (ideal clocks); +0.050 ns after the tree (c4) | runs p10, c4 |
 | Macro clock lead over the registers | about 0.5 ns | 0.33 to 0.62 ns, slow | run c4 |
 | Max transition | 1.2 ns base, 0.8 ns production | not measured on a routed design | open |
 | Hold buffers | < 6% of cell area (base) | 0.57% after the tree | run c4 |
