@@ -25,7 +25,7 @@
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},
   "more_resets": [
-    {"port": "fabric_rst_n", "active": "low", "sync": true}
+    {"port": "fabric_rst_n", "active": "low", "sync": false}
   ],
   "bench": {
     "top": "pxm_tb",

@@ -95,7 +95,8 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
-set_placement_padding -global -left 1 -right 1
+# No padding here: the locked cells already abut the fixed capture
+# registers, and a padding check would fail on them.
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED

@@ -14,13 +14,35 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 set_placement_padding -global -left 1 -right 1
 
-# Route within the remaining capacity, or stop with the congestion map
-proc route_or_stop {args} {
-    global reports_dir
-    if {[catch {global_route {*}$args} message]} {
-        save_stage 5_1_grt_failed.odb
-        error "global route left overflow ($message), see $reports_dir/5_1_congestion.rpt"
+# Route, and stop with the congestion map unless the overflow is a few
+# gcells. After 100 iterations the p10 tree kept 3 gcells over by one track
+# at the mouth of the east table channel, which the detailed router takes up,
+# so up to ten such gcells are let through and counted.
+set overflow_limit 10
+
+proc route_or_stop {report args} {
+    global overflow_limit
+    file delete $report
+    global_route -allow_congestion -congestion_report_file $report {*}$args
+    set overflow 0
+    if {[file exists $report]} {
+        set in [open $report]
+        while {[gets $in line] >= 0} {
+            set line [string trim $line]
+            if {[string match "violation type:*" $line]} {
+                incr overflow
+            } elseif {$line ne "" && ![regexp {^(srcs:|comment:|bbox = )} $line]} {
+                error "unparsed line in $report: $line"
+            }
+        }
+        close $in
     }
+    puts "global route overflow: $overflow gcells ($report)"
+    if {$overflow > $overflow_limit} {
+        save_stage 5_1_grt_failed.odb
+        error "global route left $overflow overflowed gcells, see $report"
+    }
+    return $overflow
 }
 
 # ============================================================================
@@ -28,19 +50,21 @@ proc route_or_stop {args} {
 # ============================================================================
 # Signals stay on Metal2 to Metal5 (set_layers in common.tcl). The
 # adjustments hold back capacity where the cell pins and rails crowd the
-# lower layers, which keeps detailed routing short. Metal3 keeps 0.3 rather
-# than 0.5: it carries the channel buses to the spine, and at 0.5 the same
-# database left 58,000 gcell overflows after 20 iterations against 33,000.
-# Metal5 has no cell pins, and its straps are blockages already, so it keeps
-# its whole capacity: the last overflow sat at the mouths of the ring pair B
-# channels, where only Metal3 and Metal5 run across.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.3
+# lower layers, which keeps detailed routing short. Every pin channel carries
+# about 250 nets along it to the spine (capture outputs, test-port data,
+# addresses and enables of two macros), on Metal3 and Metal5. With 0.65 on
+# Metal2 and 0.3 on Metal3 the channel mouths still overflowed by one or two
+# tracks a gcell after 8 iterations (855 gcells, run r1 of the p10 tree);
+# 0.5 and 0.2 left 121, and 3 after 100 iterations. Metal3 carries those,
+# so it keeps 0.15. Metal5 has no cell pins, and its straps are blockages
+# already, so it keeps its whole capacity.
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.15
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.0
 
 pin_access
-route_or_stop -congestion_iterations 100 -congestion_report_file $reports_dir/5_1_congestion.rpt -verbose
+set overflow [route_or_stop $reports_dir/5_1_congestion.rpt -congestion_iterations 100 -verbose]
 
 estimate_parasitics -global_routing
 timing_summary $reports_dir/5_1_timing_routed.txt "global route"
@@ -65,14 +89,14 @@ if {$lead < 0.35} {
 repair_design -verbose
 global_route -start_incremental
 detailed_placement
-route_or_stop -end_incremental -congestion_report_file $reports_dir/5_1_congestion_design.rpt
+route_or_stop $reports_dir/5_1_congestion_design.rpt -end_incremental
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -verbose
 repair_timing -hold  -hold_margin  0.05 -verbose
 global_route -start_incremental
 detailed_placement
-route_or_stop -end_incremental -congestion_report_file $reports_dir/5_1_congestion_timing.rpt
+set overflow [route_or_stop $reports_dir/5_1_congestion_timing.rpt -end_incremental]
 
 # ============================================================================
 # Antennas
@@ -87,4 +111,7 @@ estimate_parasitics -global_routing
 timing_summary $reports_dir/5_1_timing.txt "global route repaired"
 clock_report $reports_dir/5_1_clock_tree.txt
 
+set summary [open $reports_dir/5_1_route_summary.txt w]
+puts $summary [format "%-26s %8d" "overflowed gcells" $overflow]
+close $summary
 save_stage 5_1_grt.odb

@@ -9,7 +9,7 @@
 # output reaches no other flop.
 set scan_chains   {core_clk 7 fabric_clk 1}
 set strip_height  60.0
-set scan_buffer   sg13g2_buf_2
+set scan_gate     sg13g2_and2_2
 set asynchronous_inputs {core_rst_n}
 
 set block [ord::get_db_block]
@@ -110,6 +110,8 @@ set seconds [dict values $follower]
 # Order and stitch
 # ============================================================================
 set scan_enable [$block findNet scan_en]
+set test_mode   [$block findNet test_mode]
+if {$test_mode eq "NULL"} { error "no test_mode net" }
 set chain_index 0
 set chain_report {}
 foreach {clock count} $scan_chains {
@@ -148,7 +150,8 @@ foreach {clock count} $scan_chains {
         }
 
         # The RTL ties scan_out low. Drop the tie and drive the port from a
-        # buffer on the last flop.
+        # gate on the last flop, opened by test_mode, so that scan_out stays
+        # 0 in functional mode as the specification requires.
         set out_net [port_net "scan_out\[$chain_index\]"]
         foreach iterm [$out_net getITerms] {
             if {[$iterm isOutputSignal]} {
@@ -157,12 +160,13 @@ foreach {clock count} $scan_chains {
                 if {[string match sg13g2_tie* [[$tie getMaster] getName]]} { odb::dbInst_destroy $tie }
             }
         }
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_buffer] "scan_out_buffer_$chain_index"]
-        [$buffer findITerm A] connect $previous
-        [$buffer findITerm X] connect $out_net
+        set gate [odb::dbInst_create $block [[ord::get_db] findMaster $scan_gate] "scan_out_gate_$chain_index"]
+        [$gate findITerm A] connect $previous
+        [$gate findITerm B] connect $test_mode
+        [$gate findITerm X] connect $out_net
         set pin_box [[lindex [[$block findBTerm "scan_out\[$chain_index\]"] getBPins] 0] getBBox]
-        $buffer setLocation [expr {[$pin_box xMax] + [um 2.0]}] [$pin_box yMin]
-        $buffer setPlacementStatus PLACED
+        $gate setLocation [expr {[$pin_box xMax] + [um 2.0]}] [$pin_box yMin]
+        $gate setPlacementStatus PLACED
 
         lappend chain_report [format "%-6d %-11s %6d  %s .. %s" $chain_index $clock [llength $members] \
             [lindex $members 0] [lindex $members end]]

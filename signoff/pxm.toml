@@ -1,7 +1,7 @@
 # ============================================================================
 # pxm.toml : sign-off configuration of the pxm level
 # ============================================================================
-include = ["signoff/pxm.limits.toml", "signoff/power.toml"]
+include = ["signoff/pxm.limits.toml", "signoff/power.toml", "signoff/logic.toml"]
 design  = "design.json"
 
 [files]
