@@ -86,15 +86,14 @@ if {$lead < 0.35} {
 # ============================================================================
 # Repair with global-route parasitics
 # ============================================================================
-repair_design -verbose
+# Slew and capacitance are left to the repair on extracted parasitics
+# (eco.tcl). With global-route parasitics repair_design took about a minute
+# for every thousand nets here, over an hour for the block, against two
+# minutes with placement parasitics. The router tracks every net that the repairs
+# change from -start_incremental on.
 global_route -start_incremental
-detailed_placement
-route_or_stop $reports_dir/5_1_congestion_design.rpt -end_incremental
-
-estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -verbose
 repair_timing -hold  -hold_margin  0.05 -verbose
-global_route -start_incremental
 detailed_placement
 set overflow [route_or_stop $reports_dir/5_1_congestion_timing.rpt -end_incremental]
 
