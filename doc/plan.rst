@@ -141,9 +141,11 @@ TopMetal1 straps (integration notes, Section 2). Static IR drop is limited to
 ================
 
 Full scan covers both domains in eight chains. Chains 0 to 6 hold the
-core_clk flops, 1,436 each in run p6, and chain 7 the 174 fabric_clk flops.
-No chain mixes domains, and no chain ends on the first stage of a
+core_clk flops, 1,438 or 1,439 each in run p10, and chain 7 the 174
+fabric_clk flops. No chain mixes domains, and no chain ends on the first stage of a
 synchronizer. Flops are replaced by scan flops before the grid is built and
 stitched by location after global placement. Clock gates are sg13g2_slgcp_1
 cells with SCE on scan_en, so gated clocks run during shift, and the SRAM
 enables are held low during shift. Shift runs at 25 MHz in both domains.
+Each chain drives its scan_out port through an AND gate opened by
+test_mode, so the ports stay at 0 in functional mode.

@@ -25,11 +25,16 @@ proc drc_count {path} {
 # Detailed route
 # ============================================================================
 # The thread count comes from the command line (openroad -threads), and the
-# layers, Metal2 to Metal5, from set_layers in common.tcl.
+# layers, Metal2 to Metal5, from set_layers in common.tcl. The router's
+# default of 64 iterations would run for hours on a few markers it cannot
+# clear: in run r1 the count fell to 13 by iteration 17 and stayed there
+# (signal vias against the Metal5 straps and Metal4 supply pins at the top
+# edges of the two lower table macros). The repair stage routes again.
 set route_args [list \
     -output_drc           $reports_dir/5_2_route_drc.rpt \
     -output_maze          $results_dir/5_2_maze.log \
     -drc_report_iter_step 5 \
+    -droute_end_iter      17 \
     -verbose              1]
 detailed_route {*}$route_args
 

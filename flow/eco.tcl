@@ -81,7 +81,9 @@ global_route -start_incremental
 # Slew and capacitance first, with margin, since the new buffers' own wires
 # are estimated.
 repair_design -slew_margin 10 -cap_margin 10 -verbose
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+# Sign-off extracts with maximum RC at the slow corner and minimum RC at the
+# fast one, about 11% from the nominal rules used here, hence the margins.
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
 repair_timing -hold  -hold_margin  0.05 -verbose
 
 # Cells that kept their master stay where they are; new and resized cells

@@ -48,9 +48,11 @@ Debian package `rumur`.
 
 ## Use
 
-    make test          # the CI checks: signoff lock, design, bench and mutants; flow through placement
+    make test          # the CI checks: signoff lock, design, bench, coverage, mutants; flow through placement
     make synth         # ORFS synthesis, cell count
     make place         # floorplan, macros, pins, scan, grid, placement
+    make finish        # clock trees, global and detailed route, repair on extracted parasitics, fill, GDS
+    make signoff       # the whole level from RTL to GDS, every signoff check, then the own checks
     make own-checks    # the project's own checks on the final layout
     make model         # Murphi models (outside CI, about five minutes)
     make model-rate    # sustained rate of the reference layout at depths 12, 16, 24
