@@ -126,6 +126,7 @@ set route_args [list \
     -output_drc           $reports_dir/5_3_eco_drc.rpt \
     -output_maze          $results_dir/5_3_maze.log \
     -drc_report_iter_step 5 \
+    -droute_end_iter      10 \
     -verbose              1]
 detailed_route {*}$route_args
 
