@@ -18,10 +18,7 @@ on every side (2,460.08 by 3,715.08 um, 9.139 mm2).
 
 The outline was sized from the plan's estimate of 1.41 mm2 of routed
 standard cells and the twelve macros (12 x 784.48 x 336.46 um = 3.167 mm2)
-at 50% utilization. The measured areas so far are given below. Placement run
-p6 gives 46.2%, and the clock trees add about 1.7 points (run c4), so the
-routed design is expected close to the 50% target. The outline is confirmed
-or changed at RTL freeze from the routed area.
+at 50% utilization. The measured areas are given below.
 
 .. table:: Areas
 
@@ -31,10 +28,25 @@ or changed at RTL freeze from the routed area.
    SRAM macros                     3.167         LEF size
    standard cells, synthesized     0.96          synthesis, depth 12
    standard cells, placed          1.05          run p6 (scan flops, repair)
-   standard cells, clock trees     1.20          run c4
+   standard cells, placed          1.052         run p10
+   standard cells, clock trees     1.212         run r1
+   standard cells, global route    1.225         run r1, after repair
    core                            9.139         floorplan
    ==============================  ============  ==========================
 
+1.1.1 Outline at RTL freeze
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+At RTL freeze the measured cells and macros take 1.225 + 3.167 = 4.392 mm2
+(run r1 after the route-stage repair; fill, diodes and the post-route
+repair are not counted). At 50% utilization the core needs 8.785 mm2. With
+the die 1.5 times as tall as wide and the core inset by 24.96 um, the die
+width W solves (W - 49.92)(1.5 W - 49.92) = 8.785 mm2, which gives
+W = 2,461.6 um and a height of 3,692.4 um. Rounded down to 10 um, the outline
+at RTL freeze is 2,460 x 3,690 um (core 2,410.08 x 3,640.08 um, 8.773 mm2,
+50.1%). The macro stack keeps its 2,538.8 um of core height and the spine
+narrows from 891 to 841 um. The current 2,510 x 3,765 um outline is at
+48.1%.
 1.2 Regions
 -----------
 
@@ -149,3 +161,12 @@ cells with SCE on scan_en, so gated clocks run during shift, and the SRAM
 enables are held low during shift. Shift runs at 25 MHz in both domains.
 Each chain drives its scan_out port through an AND gate opened by
 test_mode, so the ports stay at 0 in functional mode.
+
+5 RTL freeze
+============
+
+The RTL is frozen at commit 2794177, the registered memory-test select in
+each bank. The full pass of run r1 called for no further RTL change: its
+findings were in the flow (scan-out gating, routing adjustments, router
+bounds). Later RTL changes need a reason from a report, a review finding or
+a failing test, named in the commit.

@@ -32,6 +32,9 @@ utilization is standard cells and macros over the core.
    p8     depth 12, 35,246 cells  placed         -1.451      -103.9     +0.114     32.5% *   not run    n/a  n/a                    place_p7_p8.rst
    p9     depth 12, 35,246 cells  placed         -0.782      -36.08     +0.114     32.5% *   not run    n/a  n/a                    place_p7_p8.rst
    p10    depth 12, 36,093 cells  placed         -0.095      -0.668     -0.011     32.5% *   not run    n/a  n/a                    place_p10.rst
+   r1     p10 flow, scan gates    placed         -0.095      -0.668     -0.011     32.5% *   not run    n/a  1.052 / 46.2%          full_r1.rst
+   r1     r1 placed database      clock trees    -0.053      -0.155     +0.050     n/a       not run    n/a  1.212 / 48.0%          full_r1.rst
+   r1     r1 tree database        global route   -0.337      -0.587     +0.049     0         not run    0    1.225 / 48.1%          full_r1.rst
    =====  ======================  =============  ==========  =========  =========  ========  =========  ===  =====================  ==========================
 
 \* The placer's routability estimate: the share of routing tiles over

@@ -1,0 +1,89 @@
+.. ============================================================================
+.. full_r1.rst : first pass from RTL to GDS and sign-off
+.. ============================================================================
+
+==========================================
+Run r1: first pass from RTL to GDS
+==========================================
+
+Run r1 takes the RTL of commit 2794177 (36,093 cells) through every stage of
+the committed flow at eight threads, with the changes that its own stages
+called for, which are listed below. Placement gives the same figures as run
+p10. Timing is at the slow corner for setup and the fast corner for hold,
+with 5% OCV and the SDC's uncertainty.
+
+Stages
+======
+
+The table gives each stage's time and figures from the stage's own report.
+Placement uses ideal clocks; the later stages use propagated clocks.
+
+.. table:: Stages of run r1
+
+   =====================  =======  ==========  =========  ===============  ========  ==========  =============
+   Stage                  Minutes  WNS (ns)    TNS (ns)   Hold slow/fast   Overflow  Slew miss   Cells (mm2)
+   =====================  =======  ==========  =========  ===============  ========  ==========  =============
+   placement (p10)        10       -0.095      -0.668     n/a / -0.011     n/a       n/a         1.05
+   clock trees, built     5        -0.709      -27.28     -0.226 / -0.178  n/a       7           1.212
+   clock trees, repaired           -0.053      -0.155     +0.053 / +0.050  n/a       n/a         1.212
+   global route           12       -0.998      -69.00     -0.324 / -0.463  0         756         1.212
+   global route, repaired          -0.337      -0.587     +0.071 / +0.049  0         1,112       1.225
+   =====================  =======  ==========  =========  ===============  ========  ==========  =============
+
+Clock trees
+===========
+
+The register tree of core_clk has 10,068 sinks. Its insertion delay is 3.58
+to 4.13 ns at the slow corner (skew 0.555 ns) and 1.79 to 2.13 ns at the
+fast corner (skew 0.344 ns) with placement parasitics. The fabric_clk tree
+has 174 sinks and 0.065 ns of skew. The macro branch was delayed by 11
+buffers at its root until the macros led their capture registers by 0.33 to
+0.66 ns at the slow corner. With global-route parasitics the register tree
+spreads to 3.45 to 4.50 ns (skew 1.055 ns), and the lead to 0.33 to 1.11 ns,
+the longest at the ring pair A west banks, whose capture registers sit at
+the end of the longest leaves.
+
+Global route
+============
+
+The first global route of this database used the adjustments of the
+earlier route stage (0.65 on Metal2, 0.3 on Metal3). After 8 iterations 855
+gcells overflowed, all at the mouths of the six pin channels, where about
+250 nets of two macros leave a 100 um channel for the spine::
+
+    comment: capacity:26 usage:28 overflow:2
+    bbox = (756.0000, 1375.2000) - (763.2000, 1382.4000) on Layer -
+
+With 0.5 on Metal2 and 0.2 on Metal3, 121 gcells were left after 8
+iterations and 3 after 100 (25 minutes, all at the mouth of the east table
+channel). With Metal3 at 0.15 the route converged to no overflow. A region
+adjustment over the channels alone raised the reported capacity 35-fold
+and was not used.
+
+repair_design with global-route parasitics took about a minute for every
+thousand nets (over an hour for the block), so the route stage repairs setup
+and hold only, and slew and capacitance are repaired on extracted parasitics
+in the ECO stage. 488 hold buffers were added (1.21% of cell area). 98
+antenna diodes and 16 jumpers cleared the antenna faults.
+
+Detailed route
+==============
+
+The router reached 33,597 markers after its first pass (11.6 minutes) and
+then fell slowly::
+
+    iteration    0      1      3     5    7    9   10   11   12-14   15-20
+    markers   33597  10501   1042   243  221  117   92   50     47      13
+
+The last 13 stayed from iteration 15 to 20: signal vias against the Metal5
+straps and the Metal4 supply pins at the top edges of the two lower table
+macros (u_table_desc0 and u_table_desc2, y = 542.9 um), and two shorts at
+the mouth of the west table channel::
+
+    violation type: Short
+        srcs: net:table_capture\[99\] net:VSS
+        bbox = (605.6700, 542.9150) - (605.8600, 542.9200) on Layer Metal4
+
+The router's default of 64 iterations would have run for hours more, so
+the route stage now stops after 17 and the first run was stopped. The
+figures below come from the bounded route of the same database.

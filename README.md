@@ -12,30 +12,34 @@ written over AHB-Lite, describe the mapping. The block is one flat level,
 
 ## Status
 
-The block is **not signed off**, and no full `signoff` run has been made.
-The specification, reference model, Murphi models, RTL at full size,
-testbench and the flow through placement are in place and run in CI. The
-clock-tree and global-route stages have run on earlier placed databases
-(runs c3, c4, g3, g4 in `runs/`); detailed routing, the GDS, the power and
-IR-drop analysis, the own checks on a final layout and the production ECO
-have not run. The layout figures below are therefore from placement.
+The block is **not signed off**. The RTL is frozen at commit 2794177
+(`doc/plan.rst`, Section 5). The flow runs from RTL through clock trees,
+global route, detailed route, a repair stage on extracted parasitics, fill
+and GDS (`make finish`), and `make signoff` adds every `signoff` check and
+the project's own checks. Run r1 (`runs/full_r1.rst`) is the first pass of
+the full design through those stages; its detailed route stops with router
+markers at the top edges of two table macros, and the full `signoff` run on
+its layout is recorded there with the pending list in `signoff/pending`.
 
 The table below gives each target of the requirements against its measured
 value and the run that produced it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Sustained rate, reference layout | >= 3.0 subpixels/cycle | 3.745 (bench, rows 24 to 71); 3.671 (model, all rows) | `signoff --only bench` at commit 3f0ef05; `make model-rate` |
-| Uncontended read to reorder slot | <= 5 cycles | 5, asserted in RTL on every grant | bench at commit 3f0ef05 |
+| Sustained rate, reference layout | >= 3.0 subpixels/cycle | 3.745 (bench, rows 24 to 71); 3.671 (model, all rows) | `signoff --only bench`, RTL 2794177; `make model-rate` |
+| Uncontended read to reorder slot | <= 5 cycles | 5, asserted in RTL on every grant | bench, RTL 2794177 |
+| Coverage, mutants | 90% lines and branches; 26/30, 14/20 | 99.3% lines, 98.3% branches; 29/30, 18/20 | `signoff --only coverage,mutants`, RTL 2794177 |
 | Cell count (synthesis, no ABC buffers) | about 31,000 | 36,093 at REORDER_DEPTH 12 | `make synth`, run p10 |
-| Setup, core_clk 9.434 ns, slow, 5% OCV | WNS >= 0 | -0.095 ns at placement (13 endpoints, arbiter to reorder queue; within 5% of the period) | run p10 |
-| Hold, slow and fast | >= 0 | -0.011 ns at placement (ideal clocks); +0.050 ns after the tree (c4) | runs p10, c4 |
-| Macro clock lead over the registers | about 0.5 ns | 0.33 to 0.62 ns, slow | run c4 |
-| Max transition | 1.2 ns base, 0.8 ns production | not measured on a routed design | open |
-| Hold buffers | < 6% of cell area (base) | 0.57% after the tree | run c4 |
-| Utilization, routed | 50% | 46.2% placed (p6), 47.8% after the tree (c4) | runs p6, c4 |
-| Outline | 1.5 times as tall as wide | 2,510 x 3,765 um | floorplan |
-| Static IR drop | <= 3% a rail | not run | open |
+| Setup, core_clk 9.434 ns, slow, 5% OCV | WNS >= 0 | -0.095 ns placed; -0.053 ns after the tree; -0.337 ns at global route (9 endpoints) | runs p10, r1 |
+| Hold, slow and fast | >= 0 | +0.053 / +0.050 ns after the tree; +0.071 / +0.049 ns at global route | run r1 |
+| Macro clock lead over the registers | about 0.5 ns | 0.33 to 0.66 ns after the tree, 0.33 to 1.11 ns at global route, slow | run r1 |
+| Register clock skew, core_clk | as low as practical | 0.555 ns after the tree, 1.055 ns at global route, slow | run r1 |
+| Global-route overflow | 0 | 0 gcells | run r1 |
+| Max transition | 1.2 ns base, 0.8 ns production | 1,112 misses at global route (estimate); repaired on extracted parasitics in the ECO stage | run r1 |
+| Hold buffers | < 6% of cell area (base) | 1.21% at global route | run r1 |
+| Utilization, routed | 50% | 48.1% at global route | run r1 |
+| Outline | 1.5 times as tall as wide | 2,510 x 3,765 um now; 2,460 x 3,690 um at 50% from the measured areas | floorplan; `doc/plan.rst`, Section 1.1.1 |
+| Static IR drop | <= 3% a rail | see `runs/full_r1.rst` | run r1 |
 | Production ECO | hold 60 ps, slew 0.8 ns, within allowance | not started | open |
 
 ## Tools
