@@ -17,9 +17,10 @@ The block is **not signed off**. The RTL is frozen at commit 2794177
 global route, detailed route, a repair stage on extracted parasitics, fill
 and GDS (`make finish`), and `make signoff` adds every `signoff` check and
 the project's own checks. Run r1 (`runs/full_r1.rst`) is the first pass of
-the full design through those stages; its detailed route stops with router
-markers at the top edges of two table macros, and the full `signoff` run on
-its layout is recorded there with the pending list in `signoff/pending`.
+the full design through those stages. It is recorded through global route;
+its detailed route stopped with router markers at the top edges of two
+table macros, and no full `signoff` run on a routed layout has been made at
+this commit, so no `signoff/pending` list exists yet.
 
 The table below gives each target of the requirements against its measured
 value and the run that produced it.
@@ -39,7 +40,7 @@ value and the run that produced it.
 | Hold buffers | < 6% of cell area (base) | 1.21% at global route | run r1 |
 | Utilization, routed | 50% | 48.1% at global route | run r1 |
 | Outline | 1.5 times as tall as wide | 2,510 x 3,765 um now; 2,460 x 3,690 um at 50% from the measured areas | floorplan; `doc/plan.rst`, Section 1.1.1 |
-| Static IR drop | <= 3% a rail | see `runs/full_r1.rst` | run r1 |
+| Static IR drop | <= 3% a rail | not run | open |
 | Production ECO | hold 60 ps, slew 0.8 ns, within allowance | not started | open |
 
 ## Tools
