@@ -20,15 +20,15 @@ Placement uses ideal clocks; the later stages use propagated clocks.
 
 .. table:: Stages of run r1
 
-   =====================  =======  ==========  =========  ===============  ========  ==========  =============
-   Stage                  Minutes  WNS (ns)    TNS (ns)   Hold slow/fast   Overflow  Slew miss   Cells (mm2)
-   =====================  =======  ==========  =========  ===============  ========  ==========  =============
-   placement (p10)        10       -0.095      -0.668     n/a / -0.011     n/a       n/a         1.05
-   clock trees, built     5        -0.709      -27.28     -0.226 / -0.178  n/a       7           1.212
-   clock trees, repaired           -0.053      -0.155     +0.053 / +0.050  n/a       n/a         1.212
-   global route           12       -0.998      -69.00     -0.324 / -0.463  0         756         1.212
-   global route, repaired          -0.337      -0.587     +0.071 / +0.049  0         1,112       1.225
-   =====================  =======  ==========  =========  ===============  ========  ==========  =============
+   ========================  =======  ==========  =========  ===============  ========  ==========  =============
+   Stage                     Minutes  WNS (ns)    TNS (ns)   Hold slow/fast   Overflow  Slew miss   Cells (mm2)
+   ========================  =======  ==========  =========  ===============  ========  ==========  =============
+   placement (p10)           10       -0.095      -0.668     n/a / -0.011     n/a       n/a         1.052
+   clock trees, built        5        -0.709      -27.28     -0.226 / -0.178  n/a       7           1.212
+   clock trees, repaired              -0.053      -0.155     +0.053 / +0.050  n/a       n/a         1.212
+   global route              12       -0.998      -69.00     -0.324 / -0.463  0         756         1.212
+   global route, repaired             -0.337      -0.587     +0.071 / +0.049  0         1,112       1.225
+   ========================  =======  ==========  =========  ===============  ========  ==========  =============
 
 Clock trees
 ===========
@@ -86,4 +86,23 @@ the mouth of the west table channel::
 
 The router's default of 64 iterations would have run for hours more, so
 the route stage now stops after 17 and the first run was stopped. The
-figures below come from the bounded route of the same database.
+bounded route of the same database (seven threads) repeated the same counts
+and ended its 17 iterations with 16 markers after 84 minutes.
+
+check_antennas then found 140 nets over the ratio, on nets that global
+route had left clean after its own repair (98 diodes there). The route
+stage inserted 275 diodes and routed again: 4,635 markers after the first
+iteration, 25 from the twelfth on, and 37 at the seventeenth (42 minutes).
+A second antenna pass found 8 nets and inserted 16 diodes, and a third
+route was running when this record was written. Each antenna pass costs a
+full bounded route, about as long as the first from its fifth iteration on,
+so the route stage spends most of its time there.
+
+Not run at this record
+======================
+
+The repair stage on extracted parasitics (flow/eco.tcl), fill, the GDS,
+the full sign-off run, the power and IR-drop analysis and the own checks on
+the final layout had not run when this record was written. The ECO stage
+was tried only in part, on the tree database with placement parasitics, to
+test its net and cell bookkeeping (542 nets marked for reroute).
