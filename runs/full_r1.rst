@@ -93,8 +93,10 @@ check_antennas then found 140 nets over the ratio, on nets that global
 route had left clean after its own repair (98 diodes there). The route
 stage inserted 275 diodes and routed again: 4,635 markers after the first
 iteration, 25 from the twelfth on, and 37 at the seventeenth (42 minutes).
-A second antenna pass found 8 nets and inserted 16 diodes, and a third
-route was running when this record was written. Each antenna pass costs a
+A second antenna pass found 8 nets and inserted 16 diodes, and its route
+ended with 57 markers (46 from the fourth iteration on). The third and
+last pass found 4 nets and inserted 10 diodes, and its route was running
+when this record was written. Each antenna pass costs a
 full bounded route, about as long as the first from its fifth iteration on,
 so the route stage spends most of its time there.
 

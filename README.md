@@ -36,7 +36,7 @@ value and the run that produced it.
 | Macro clock lead over the registers | about 0.5 ns | 0.33 to 0.66 ns after the tree, 0.33 to 1.11 ns at global route, slow | run r1 |
 | Register clock skew, core_clk | as low as practical | 0.555 ns after the tree, 1.055 ns at global route, slow | run r1 |
 | Global-route overflow | 0 | 0 gcells | run r1 |
-| Router markers, antennas | 0, 0 | 16 markers after the first route (17 iterations); 37 after the first antenna pass (275 diodes); 8 antenna nets left for a second pass | run r1 |
+| Router markers, antennas | 0, 0 | 16 markers after the first route (17 iterations); 37 after the first antenna pass (275 diodes), 57 after the second (16 diodes); 4 antenna nets left for the third | run r1 |
 | Max transition | 1.2 ns base, 0.8 ns production | 1,112 misses at global route (estimate); repaired on extracted parasitics in the ECO stage | run r1 |
 | Hold buffers | < 6% of cell area (base) | 1.21% at global route | run r1 |
 | Utilization, routed | 50% | 48.1% at global route | run r1 |
