@@ -42,12 +42,16 @@ detailed_route {*}$route_args
 # Antennas
 # ============================================================================
 # Each repair needs another routing pass over the nets it touched. After
-# detailed routing the repair takes one iteration (GRT-0121).
+# detailed routing the repair takes one iteration (GRT-0121). In run r1 the
+# three passes (140, 8 and 4 nets) each cost a bounded route of 25 to 42
+# minutes whose count held from about the fifth iteration on, so a pass
+# routes for at most 10 iterations.
+set antenna_route_args [dict replace $route_args -droute_end_iter 10]
 set antenna_passes 0
 while {[check_antennas] > 0 && $antenna_passes < 3} {
     incr antenna_passes
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
-    detailed_route {*}$route_args
+    detailed_route {*}$antenna_route_args
 }
 set antenna_nets [check_antennas -report_file $reports_dir/5_2_antennas.txt]
 global_connect

@@ -101,7 +101,8 @@ set overflow [route_or_stop $reports_dir/5_1_congestion_timing.rpt -end_incremen
 # Antennas
 # ============================================================================
 # A diode costs another detailed route later, so the margin is taken here.
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+# With 30% the detailed route still left 140 nets over the ratio (run r1).
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 50
 check_placement -verbose
 check_antennas -report_file $reports_dir/5_1_antennas.txt
 global_connect

@@ -52,15 +52,40 @@ set block  [ord::get_db_block]
 set core   [$block getCoreArea]
 set metal5 [[[ord::get_db] getTech] findLayer Metal5]
 set half   [expr {[um $strap_width] / 2}]
+
+# A strap that straddles a macro's top or bottom edge puts its vias to the
+# Metal4 supply pins right where the channel's signals enter the pins. At
+# the top edges of the two lower table macros (y = 541.4 um) such a strap
+# left 76 router markers that no iteration cleared (run r1), so a strap
+# within 2 um of a macro edge is left out; the next one is 30 um away.
+set edge_clearance [um 2.0]
+proc near_macro_edge {low high} {
+    global edge_clearance
+    foreach macro [sram_instances] {
+        set box [$macro getBBox]
+        foreach edge [list [$box yMin] [$box yMax]] {
+            if {$low < $edge + $edge_clearance && $high > $edge - $edge_clearance} { return 1 }
+        }
+    }
+    return 0
+}
+
+set skipped_straps 0
 foreach {net_name first_edge} {VDD 1 VSS 2} {
     set net   [$block findNet $net_name]
     set swire [odb::dbSWire_create $net ROUTED]
     for {set edge $first_edge} {1} {incr edge 8} {
         set y [expr {[$core yMin] + [um [expr {$edge * $row_height}]]}]
         if {$y + $half > [$core yMax]} break
+        if {[near_macro_edge [expr {$y - $half}] [expr {$y + $half}]]} {
+            incr skipped_straps
+            continue
+        }
         odb::dbSBox_create $swire $metal5 [$core xMin] [expr {$y - $half}] [$core xMax] [expr {$y + $half}] STRIPE
     }
 }
+
+puts "Metal5 straps left out at macro edges: $skipped_straps"
 
 pdngen -reset
 set_voltage_domain -name CORE -power VDD -ground VSS

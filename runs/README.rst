@@ -35,12 +35,12 @@ utilization is standard cells and macros over the core.
    r1     p10 flow, scan gates    placed         -0.095      -0.668     -0.011     32.5% *   not run    n/a  1.052 / 46.2%          full_r1.rst
    r1     r1 placed database      clock trees    -0.053      -0.155     +0.050     n/a       not run    n/a  1.212 / 48.0%          full_r1.rst
    r1     r1 tree database        global route   -0.337      -0.587     +0.049     0         not run    0    1.225 / 48.1%          full_r1.rst
-   r1     r1 route database       detail route   n/a         n/a        n/a        0         16 / 37    8    n/a                    full_r1.rst
+   r1     r1 route database       detail route   n/a         n/a        n/a        0         16 / 76    0    lost, see record       full_r1.rst
    =====  ======================  =============  ==========  =========  =========  ========  =========  ===  =====================  ==========================
 
 The DRC column of the detailed route gives the router's markers after its
-first route and after the first antenna pass; Ant gives the nets that the
-second antenna check found.
+first route and after the last of three antenna passes; Ant gives the nets
+left over the antenna ratio.
 
 \* The placer's routability estimate: the share of routing tiles over
 capacity on Metal2 to Metal5, not a global-route result.

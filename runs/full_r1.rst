@@ -94,17 +94,60 @@ route had left clean after its own repair (98 diodes there). The route
 stage inserted 275 diodes and routed again: 4,635 markers after the first
 iteration, 25 from the twelfth on, and 37 at the seventeenth (42 minutes).
 A second antenna pass found 8 nets and inserted 16 diodes, and its route
-ended with 57 markers (46 from the fourth iteration on). The third and
-last pass found 4 nets and inserted 10 diodes, and its route was running
-when this record was written. Each antenna pass costs a
-full bounded route, about as long as the first from its fifth iteration on,
-so the route stage spends most of its time there.
+ended with 57 markers (46 from the fourth iteration on). The third and last
+pass found 4 nets and inserted 10 diodes, and its route ended with 70::
 
-Not run at this record
-======================
+    antenna passes 3, antenna nets 0, DRC markers 76
+
+The route stage took 200 minutes in all, 84 for the first route and 116 for
+the three antenna passes. All 76 markers (41 shorts, 35 spacing) lie
+between y = 500 and 600 um, at the top edges of the two lower table macros
+and at the mouths of the table channels, mostly on Metal4 and Metal5. The
+Metal5 strap on the row edge at y = 542.8 um straddles those macros' top
+edge (541.4 um), so its vias to the macros' Metal4 supply pins sit where the
+channel's signals enter the pins.
+
+The routed database was then lost. The stage script had been replaced on
+disk while the route ran (the same commands, with a longer comment), and
+OpenROAD, which reads its script as it goes, stopped on the changed text
+after saving the database::
+
+    saved .../5_2_route.odb
+    Error: detail_route.tcl, 63 extra characters after close-quote
+    make: *** Deleting file '.../5_2_route.odb'
+
+The stage failed, and make deleted its target. A stage script must not
+change on disk while that stage runs.
+
+Changes for the next pass
+=========================
+
+These changes follow from run r1 and are committed, but have not yet run
+through detailed routing:
+
+* The grid leaves out a Metal5 strap within 2 um of a macro's top or
+  bottom edge (three straps; the grid check passes on the r1 scan database).
+* Global route repairs antennas with a ratio margin of 50% rather than 30%.
+* Each antenna pass after detailed routing routes for at most 10
+  iterations rather than 17.
+
+Not run
+=======
 
 The repair stage on extracted parasitics (flow/eco.tcl), fill, the GDS,
 the full sign-off run, the power and IR-drop analysis and the own checks on
-the final layout had not run when this record was written. The ECO stage
-was tried only in part, on the tree database with placement parasitics, to
-test its net and cell bookkeeping (542 nets marked for reroute).
+the final layout have not run. The ECO stage was tried only in part, on the
+tree database with placement parasitics, to test its net and cell
+bookkeeping (542 nets marked for reroute).
+
+Largest classes of violations
+=============================
+
+* Router markers at the top edges of the lower table macros and the table
+  channel mouths (76 after the route stage).
+* Antenna ratio on long channel nets after detailed routing (140 nets
+  after the first route, despite the route stage's repair).
+* Slew at global-route estimates (1,112 misses, clock-gate enables and long
+  channel nets), which the route stage leaves to the ECO stage.
+* Register-tree skew with routed parasitics (1.055 ns at the slow corner
+  against 0.555 ns with placement parasitics).

@@ -17,10 +17,14 @@ The block is **not signed off**. The RTL is frozen at commit 2794177
 global route, detailed route, a repair stage on extracted parasitics, fill
 and GDS (`make finish`), and `make signoff` adds every `signoff` check and
 the project's own checks. Run r1 (`runs/full_r1.rst`) is the first pass of
-the full design through those stages. It is recorded through global route;
-its detailed route stopped with router markers at the top edges of two
-table macros, and no full `signoff` run on a routed layout has been made at
-this commit, so no `signoff/pending` list exists yet.
+the full design through detailed routing: no global-route overflow, and
+76 router markers at the top edges of the two lower table macros after
+three antenna passes. Its routed database was lost when the stage script
+changed on disk during the run, so the ECO stage, fill, GDS and the full
+`signoff` run have not run on a routed layout, and no `signoff/pending`
+list exists yet. The changes that run r1 called for (a Metal5 strap
+clearance at macro edges, antenna margins, router bounds) are committed and
+wait for the next pass.
 
 The table below gives each target of the requirements against its measured
 value and the run that produced it.
@@ -36,7 +40,7 @@ value and the run that produced it.
 | Macro clock lead over the registers | about 0.5 ns | 0.33 to 0.66 ns after the tree, 0.33 to 1.11 ns at global route, slow | run r1 |
 | Register clock skew, core_clk | as low as practical | 0.555 ns after the tree, 1.055 ns at global route, slow | run r1 |
 | Global-route overflow | 0 | 0 gcells | run r1 |
-| Router markers, antennas | 0, 0 | 16 markers after the first route (17 iterations); 37 after the first antenna pass (275 diodes), 57 after the second (16 diodes); 4 antenna nets left for the third | run r1 |
+| Router markers, antennas | 0, 0 | 16 markers after the first route (17 iterations); 76 after three antenna passes (301 diodes), 0 antenna nets | run r1 |
 | Max transition | 1.2 ns base, 0.8 ns production | 1,112 misses at global route (estimate); repaired on extracted parasitics in the ECO stage | run r1 |
 | Hold buffers | < 6% of cell area (base) | 1.21% at global route | run r1 |
 | Utilization, routed | 50% | 48.1% at global route | run r1 |
