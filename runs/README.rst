@@ -36,6 +36,8 @@ utilization is standard cells and macros over the core.
    r1     r1 placed database      clock trees    -0.053      -0.155     +0.050     n/a       not run    n/a  1.212 / 48.0%          full_r1.rst
    r1     r1 tree database        global route   -0.337      -0.587     +0.049     0         not run    0    1.225 / 48.1%          full_r1.rst
    r1     r1 route database       detail route   n/a         n/a        n/a        0         16 / 76    0    lost, see record       full_r1.rst
+   r2     grid change, 36,093     placed         -0.084      -0.304     +0.023     32.5% *   not run    n/a  n/a                    grt_r2.rst
+   r2     r2 tree database        global route   -0.144      -0.483     +0.047     0         not run    0    1.225 / 48.1%          grt_r2.rst
    =====  ======================  =============  ==========  =========  =========  ========  =========  ===  =====================  ==========================
 
 The DRC column of the detailed route gives the router's markers after its

@@ -24,7 +24,9 @@ changed on disk during the run, so the ECO stage, fill, GDS and the full
 `signoff` run have not run on a routed layout, and no `signoff/pending`
 list exists yet. The changes that run r1 called for (a Metal5 strap
 clearance at macro edges, antenna margins, router bounds) are committed and
-wait for the next pass.
+have run through global route in run r2 (`runs/grt_r2.rst`: -0.144 ns and
++0.047 ns hold after repair, no overflow), but not yet through detailed
+routing.
 
 The table below gives each target of the requirements against its measured
 value and the run that produced it.
