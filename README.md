@@ -37,7 +37,7 @@ value and the run that produced it.
 | Uncontended read to reorder slot | <= 5 cycles | 5, asserted in RTL on every grant | bench, RTL 2794177 |
 | Coverage, mutants | 90% lines and branches; 26/30, 14/20 | 99.3% lines, 98.3% branches; 29/30, 18/20 | `signoff --only coverage,mutants`, RTL 2794177 |
 | Cell count (synthesis, no ABC buffers) | about 31,000 | 36,093 at REORDER_DEPTH 12 | `make synth`, run p10 |
-| Setup, core_clk 9.434 ns, slow, 5% OCV | WNS >= 0 | -0.095 ns placed; -0.053 ns after the tree; -0.337 ns at global route (9 endpoints) | runs p10, r1 |
+| Setup, core_clk 9.434 ns, slow, 5% OCV | WNS >= 0 | -0.095 ns placed; -0.053 ns after the tree; -0.337 ns at global route (9 endpoints); r2: +0.003 ns after the tree, -0.144 ns at global route (10 endpoints) | runs p10, r1, r2 |
 | Hold, slow and fast | >= 0 | +0.053 / +0.050 ns after the tree; +0.071 / +0.049 ns at global route | run r1 |
 | Macro clock lead over the registers | about 0.5 ns | 0.33 to 0.66 ns after the tree, 0.33 to 1.11 ns at global route, slow | run r1 |
 | Register clock skew, core_clk | as low as practical | 0.555 ns after the tree, 1.055 ns at global route, slow | run r1 |
