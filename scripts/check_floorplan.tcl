@@ -225,9 +225,13 @@ proc scan_loads {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
         if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
             lappend loads {*}[scan_loads [[$inst findITerm X] getNet]]
-        } elseif {[[$iterm getMTerm] getName] eq "SCD"} {
+        } elseif {[string match scan_out_gate_* [$inst getName]] && $pin eq "A"} {
+            # The test-mode gate that scan stitching puts ahead of each scan_out
+            lappend loads {*}[scan_loads [[$inst findITerm X] getNet]]
+        } elseif {$pin eq "SCD"} {
             lappend loads $inst
         }
     }
