@@ -129,7 +129,11 @@ produced.
                                bus traffic, an access in the first cycle after     first cycle is sampled there and
                                release, the staging register, irq                  performed, irq returns, staging is 0
    test=crossing +seed=8       fabric, core and both resets asserted in each       every entry is whole old or whole new, and
-                               cycle of one table write crossing                   new when the write was answered OKAY
+                               cycle of one table write crossing; fabric resets    new when the write was answered OKAY; the
+                               in each quarter cycle and core resets in each       read after each reset is answered OKAY
+                               half cycle of a table read crossing, each followed  with its own entry, and an interrupted
+                               by a read of another table macro (in the first      read answered OKAY returns its own entry
+                               cycle after a fabric reset's release)
    test=regs +seed=9           ID, reset values, reserved bits, RO and W1C         every read as specified; memory test of
                                registers, ERROR responses, pipelined order,        10,000 to 10,600 cycles with bist_fail 0;
                                staging, irq, STATUS, memory test, bist_start       src_ready and pnl_valid low during it
@@ -204,3 +208,43 @@ The following cases are not checked:
 Whether a read was merged, lost to the writer or granted a cycle late cannot
 be seen at the ports. The runs test=workload and test=order make these cases
 frequent, and the scoreboard checks every subpixel of every group.
+
+3.1 Mutants that no port shows
+------------------------------
+
+Three mutants of the sign-off draw survive every run. The reasoning below
+finds no port behaviour that they change at the clock frequencies of the
+interface specification (Section 2.1), and a side-by-side simulation of the
+design and each mutant over all eleven runs found no port that differed on
+any clock edge. This is an argument, not a proof: sign-off's own proof
+reports the third mutant as not equivalent, in a model that leaves the clock
+ratio and the minimum reset lengths free.
+
+.. table:: Mutants without an observable effect
+
+   ==================================  ====================================================================
+   Mutant                              Reason
+   ==================================  ====================================================================
+   pxm_desc_fetch.sv:79, access_macro  The macro number is loaded in every cycle instead of at the start
+   loaded in every cycle               of an access. It only differs when the crossing's payload changes
+                                       during a table read, which takes a fabric reset and a new access.
+                                       The new payload arrives at least 53 ns after the reset falls, and
+                                       the read of the dropped access has selected its data at most 38 ns
+                                       after it. That read is never answered, because the new request
+                                       reaches the core later still.
+   pxm_gather_arbiter.sv:153, read of  Bank 0 reads in every cycle without a write. The extra reads are
+   bank 0 in every cycle               never tagged, so no slot takes their words, and a write still wins
+                                       the bank. The memory test selects its own port before its first
+                                       compare and releases it after its last one.
+   pxm_cdc_handshake.sv:122, response  The response register also loads in the cycles before the core
+   register loaded while the request   completes an access. The last load is still the one that raises
+   is high                             the acknowledge, and HRDATA takes the register only after the
+                                       acknowledge is seen. A later load before that needs a core reset,
+                                       which leaves the register's source unchanged.
+   ==================================  ====================================================================
+
+The first and third rely on the nominal clock ratio. With fabric_clk at
+13.333 ns and core_clk slowed to a period of 16 ns or more, the read sweep
+of test=crossing fails on the design itself, because a read dropped by a
+fabric reset can answer the first access after the release. It passes at
+15 ns.

@@ -2142,6 +2142,72 @@ module pxm_tb;
     staging_now = (which == 1) ? new_value[31:0] : 32'd0;
   endtask
 
+  // One entry in each table macro: row table, descriptor macros 0, 1 and 2
+  localparam int READ_ENTRIES = 4;
+  bit crossing_read_desc  [READ_ENTRIES] = '{0, 1, 1, 1};
+  int crossing_read_index [READ_ENTRIES] = '{900, 300, 1500, 2600};
+  int crossing_read_done  [2];
+  int crossing_read_lost  [2];
+
+  task automatic expect_entry_word(input int which, input int half, input int resp, input logic [31:0] value,
+                                   input string what);
+    logic [63:0] entry;
+    entry = crossing_read_desc[which] ? desc_now[crossing_read_index[which]] : row_now[crossing_read_index[which]];
+    if (resp == RESP_OKAY && value !== entry[32 * half +: 32])
+      fail($sformatf("%s: %s %0d word %0d reads %08h, expected %08h", what, crossing_read_desc[which] ? "descriptor" : "row entry",
+                     crossing_read_index[which], half, value, entry[32 * half +: 32]));
+  endtask
+
+  // Reads the high word of entry first and resets offset ns after its
+  // address phase. The next read goes to entry second, in another macro: in
+  // the first cycle after a fabric reset, or once the core is up again.
+  task automatic crossing_read_case(input int which, input real offset, input int first, input int second);
+    int first_id, second_id, resp;
+    logic [31:0] value;
+    real address_time;
+    string what;
+    what = $sformatf("%s reset %0.3f ns after a table read's address phase", (which == 0) ? "fabric" : "core", offset);
+    @(negedge fabric_clk);
+    address_time = next_address_time();
+    ahb_post(0, table_address(crossing_read_desc[first], crossing_read_index[first]) + 16'd4, rnd_word(), first_id);
+    wait_until(address_time + offset);
+    if (which == 0) begin
+      reset_request.id    = ahb_next_id++;
+      reset_request.write = 0;
+      reset_request.addr  = table_address(crossing_read_desc[second], crossing_read_index[second]);
+      reset_request.size  = 3'd2;
+      reset_request.trans = HTRANS_NONSEQ;
+      reset_request.sel   = 1;
+      reset_request.wdata = rnd_word();
+      reset_request_valid = 1;
+      second_id = reset_request.id;
+      fabric_reset_pulse(2, 0);
+    end else begin
+      core_reset_pulse(core_min_reset_ns);
+      wait_core_up();
+      ahb_post(0, table_address(crossing_read_desc[second], crossing_read_index[second]), rnd_word(), second_id);
+    end
+
+    // next read performed; interrupted read answered with its own entry, or not at all
+    ahb_wait(second_id, resp, value);
+    if (resp != RESP_OKAY) fail({what, ": the next read was not performed"});
+    expect_entry_word(second, 0, resp, value, what);
+    if (ahb_result_id[first_id % RESULT_SLOTS] == first_id && ahb_result_resp[first_id % RESULT_SLOTS] == RESP_OKAY) begin
+      expect_entry_word(first, 1, RESP_OKAY, ahb_result_data[first_id % RESULT_SLOTS], {what, ", interrupted read"});
+      crossing_read_done[which]++;
+    end else begin
+      crossing_read_lost[which]++;
+    end
+
+    // both entries read back whole
+    for (int half = 0; half < 2; half++) begin
+      reg_read(table_address(crossing_read_desc[second], crossing_read_index[second]) + 16'(4 * half), value);
+      expect_entry_word(second, half, RESP_OKAY, value, {what, ", read back"});
+      reg_read(table_address(crossing_read_desc[first], crossing_read_index[first]) + 16'(4 * half), value);
+      expect_entry_word(first, half, RESP_OKAY, value, {what, ", read back"});
+    end
+  endtask
+
   task automatic test_crossing();
     int id, resp, waits, core_steps;
     logic [31:0] rdata;
@@ -2160,6 +2226,24 @@ module pxm_tb;
     for (int n = -1; n <= waits + 2; n++) crossing_case(2, real'(n) * fabric_edge_period + rnd_phase(fabric_edge_period), 702);
     note($sformatf("entries whole old / whole new: fabric reset %0d/%0d, core reset %0d/%0d, both %0d/%0d",
                    crossing_old[0], crossing_new[0], crossing_old[1], crossing_new[1], crossing_old[2], crossing_new[2]));
+
+    // resets over a table read, next read from another macro, quarter-period steps
+    for (int n = 0; n < READ_ENTRIES; n++)
+      table_write(crossing_read_desc[n], crossing_read_index[n], {rnd_word(), rnd_word()});
+    ahb_drain();
+    ahb_post(0, table_address(1, crossing_read_index[1]) + 16'd4, 0, id);
+    ahb_wait(id, resp, rdata);
+    waits = ahb_result_waits[id % RESULT_SLOTS];
+    note($sformatf("a table read crossing takes %0d wait states", waits));
+    for (int n = 0; n <= 4 * (waits + 2); n++)
+      crossing_read_case(0, real'(n) * fabric_edge_period / 4.0 + rnd_phase(fabric_edge_period / 4.0), n % READ_ENTRIES,
+                         (n + 1 + (n / READ_ENTRIES) % 3) % READ_ENTRIES);
+    core_steps = int'(real'(waits + 3) * fabric_period / core_period) + 1;
+    for (int n = 0; n <= 2 * core_steps; n++)
+      crossing_read_case(1, real'(n) * core_period / 2.0 + rnd_phase(core_period / 2.0), n % READ_ENTRIES,
+                         (n + 1 + (n / READ_ENTRIES) % 3) % READ_ENTRIES);
+    note($sformatf("interrupted table reads answered OKAY / dropped or ERROR: fabric reset %0d/%0d, core reset %0d/%0d",
+                   crossing_read_done[0], crossing_read_lost[0], crossing_read_done[1], crossing_read_lost[1]));
 
     // the block still maps a frame afterwards
     small_tables(12, 24);
@@ -2699,6 +2783,8 @@ module pxm_tb;
     ahb_okays_required = 0;
     foreach (crossing_old[n]) crossing_old[n] = 0;
     foreach (crossing_new[n]) crossing_new[n] = 0;
+    foreach (crossing_read_done[n]) crossing_read_done[n] = 0;
+    foreach (crossing_read_lost[n]) crossing_read_lost[n] = 0;
     background_reads = 0;
     background_running = 0;
     checked_reads = 0;
