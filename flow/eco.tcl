@@ -88,20 +88,33 @@ repair_timing -hold  -hold_margin  0.05 -verbose
 
 # Cells that kept their master stay where they are; new and resized cells
 # are legalized around them.
+# A capture register is FIRM beside its SRAM pin, so an upsized one would
+# keep its place and overlap its neighbour (run r3: a diode): it is
+# legalized like any other resized cell and made FIRM again.
 set locked {}
+set released {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    if {[dict exists $cell_before $name] && [dict get $cell_before $name] eq [cell_signature $inst]} {
+    set status [$inst getPlacementStatus]
+    set kept [expr {[dict exists $cell_before $name] && [dict get $cell_before $name] eq [cell_signature $inst]}]
+    if {$status eq "FIRM" && !$kept} {
+        $inst setPlacementStatus PLACED
+        lappend released $inst
+    } elseif {$status eq "PLACED" && $kept} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
 }
+puts "capture registers resized: [llength $released]"
+
 # No padding here: the locked cells already abut the fixed capture
 # registers, and a padding check would fail on them.
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
+}
+foreach inst $released {
+    $inst setPlacementStatus FIRM
 }
 check_placement -verbose
 
