@@ -162,11 +162,15 @@ foreach net [$block getNets] {
 puts "nets to reroute: $rerouted"
 global_route -end_incremental -congestion_report_file $reports_dir/5_3_congestion.rpt
 
+# The router turns to its guide and stubborn-tile passes only once few
+# markers are left. In run r3 the reroute of 1,994 nets still had 142 after
+# ten iterations, all plain passes, and ended with 75, and each antenna pass
+# ended worse (149, 264), so the bound is 20.
 set route_args [list \
     -output_drc           $reports_dir/5_3_eco_drc.rpt \
     -output_maze          $results_dir/5_3_maze.log \
     -drc_report_iter_step 5 \
-    -droute_end_iter      10 \
+    -droute_end_iter      20 \
     -verbose              1]
 detailed_route {*}$route_args
 
