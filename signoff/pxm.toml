@@ -34,3 +34,12 @@ reason = "The SRAM Liberty gives A_DOUT a max_capacitance of 6.4e-14 in a librar
 [[rebuilt]]
 committed = "signoff/power.toml"
 built     = "build/pxm/power.toml"
+
+# ============================================================================
+# Decks
+# ============================================================================
+# Over 10,000 cells a release runs the kit's main rules only. On this 9 mm2
+# core the extra rules ran for over 100 minutes in each of two tiles (run r3)
+# and would reach the deck time-out, so every run matches the release.
+[decks]
+extra_rules = false
