@@ -42,8 +42,8 @@ or on the production database.
    ===================  ===================================================  ==================================
    CHECK_ODB            RESULTS/6_final.odb                                  database
    CHECK_GDS            RESULTS/6_final.gds                                  layout
-   CHECK_SPEF_SLOW      build/signoff/pxm/parasitics/slow.spef               slow-corner parasitics
-   CHECK_SPEF_FAST      build/signoff/pxm/parasitics/fast.spef               fast-corner parasitics
+   CHECK_SPEF_SLOW      build/signoff/pxm/parasitics/slow_1p08V_125C.spef    slow-corner parasitics
+   CHECK_SPEF_FAST      build/signoff/pxm/parasitics/fast_1p32V_m40C.spef    fast-corner parasitics
    CHECK_ROUTED         1                                                    0 reports utilization only
    REVISION             base                                                 base or production
    ===================  ===================================================  ==================================

@@ -56,8 +56,12 @@ proc scan_loads {net} {
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        if {[[$iterm getMTerm] getName] eq "SCD"} {
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "SCD"} {
             lappend loads $inst
+        } elseif {[string match scan_out_gate_* [$inst getName]] && $pin eq "A"} {
+            # The test-mode gate ahead of each scan_out, open in this test
+            lappend loads {*}[scan_loads [[$inst findITerm X] getNet]]
         } elseif {[dict get $is_buffer [[$inst getMaster] getName]]} {
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
