@@ -78,19 +78,6 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# The FIRM cells beside the SRAM pins (capture registers and ties) keep
-# their masters. In run r3 the repair upsized 160 capture registers, and
-# moving them crowded the table channel mouths, where the reroute ended
-# with 75 markers.
-set capture_registers {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "FIRM" && [[$inst getMaster] getType] eq "CORE"} {
-        lappend capture_registers [$inst getName]
-    }
-}
-puts "cells held beside SRAM pins: [llength $capture_registers]"
-set_dont_touch [get_cells $capture_registers]
-
 # Slew and capacitance first, with margin, since the new buffers' own wires
 # are estimated.
 repair_design -slew_margin 10 -cap_margin 10 -verbose
