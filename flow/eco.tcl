@@ -86,6 +86,17 @@ repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
 repair_timing -hold  -hold_margin  0.05 -verbose
 
+# Scan outputs
+# Scan stitching drives each scan_out from its test-mode and2 gate, and
+# sign-off wants a buffer between every port and its logic (run r3: eight
+# ports).
+foreach bterm [$block getBTerms] {
+    if {![string match scan_out* [$bterm getName]]} continue
+    set port_net [[$bterm getNet] getName]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $port_net \
+        -buffer_name scan_out_buffer -net_name scan_out_net
+}
+
 # Reset input in scan shift
 # The functional SDC leaves core_rst_n to its synchronizer out of hold,
 # since it is asynchronous there, so no repair sees that path. In shift mode
