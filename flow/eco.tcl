@@ -97,20 +97,6 @@ foreach bterm [$block getBTerms] {
         -buffer_name scan_out_buffer -net_name scan_out_net
 }
 
-# Reset input in scan shift
-# The functional SDC leaves core_rst_n to its synchronizer out of hold,
-# since it is asynchronous there, so no repair sees that path. In shift mode
-# it is an ordinary input timed against the tree's mean arrival, and run r3
-# missed hold on it by 0.146 ns (slow) and 0.078 ns (fast). A delay cell
-# ahead of the first stage covers both corners; the functional bound of one
-# period leaves room for it.
-set reset_load [get_pins -of_objects [get_cells u_reset_sync.u_sync.stage1_q*] -filter "lib_pin_name == D"]
-if {[llength $reset_load] != 1} {
-    error "eco: no single D pin on the reset synchronizer's first stage"
-}
-insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $reset_load \
-    -buffer_name reset_hold_delay -net_name reset_hold_net
-
 # Cells that kept their master stay where they are; new and resized cells
 # are legalized around them.
 # A capture register is FIRM beside its SRAM pin, so an upsized one would
