@@ -47,6 +47,12 @@ at RTL freeze is 2,460 x 3,690 um (core 2,410.08 x 3,640.08 um, 8.773 mm2,
 50.1%). The macro stack keeps its 2,538.8 um of core height and the spine
 narrows from 891 to 841 um. The current 2,510 x 3,765 um outline is at
 48.1%.
+
+The routed design confirms it. After detailed routing and the repair on
+extracted parasitics (run r3, ECO run e2), the cells take 1.235 mm2, so the
+core needs 8.805 mm2 at 50%. The same equation gives W = 2,464.4 um and a
+height of 3,696.7 um, and rounded down to 10 um the outline stays
+2,460 x 3,690 um (50.2%).
 1.2 Regions
 -----------
 
