@@ -79,11 +79,12 @@ remove_fillers
 global_route -start_incremental
 
 # Slew and capacitance first, with margin, since the new buffers' own wires
-# are estimated.
-repair_design -slew_margin 10 -cap_margin 10 -verbose
-# Sign-off extracts with maximum RC at the slow corner and minimum RC at the
-# fast one, about 11% from the nominal rules used here, hence the margins.
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
+# are estimated. Sign-off extracts the slow corner with 1.12 times the
+# nominal capacitance used here: in ECO run e2 this stage left 394 slew
+# misses and -0.461 ns by its own extraction, and sign-off read 789 and
+# -0.883 ns, hence margins that cover the difference.
+repair_design -slew_margin 25 -cap_margin 15 -verbose
+repair_timing -setup -setup_margin 0.5 -repair_tns 100 -verbose
 repair_timing -hold  -hold_margin  0.05 -verbose
 
 # Scan outputs
