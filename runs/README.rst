@@ -38,11 +38,14 @@ utilization is standard cells and macros over the core.
    r1     r1 route database       detail route   n/a         n/a        n/a        0         16 / 76    0    lost, see record       full_r1.rst
    r2     grid change, 36,093     placed         -0.084      -0.304     +0.023     32.5% *   not run    n/a  n/a                    grt_r2.rst
    r2     r2 tree database        global route   -0.144      -0.483     +0.047     0         not run    0    1.225 / 48.1%          grt_r2.rst
+   r3     r2 route database       detail route   -2.491 s    -26.72 s   -0.146 s   0         0 / 132    0    1.226 / 48.1%          full_r3.rst
    =====  ======================  =============  ==========  =========  =========  ========  =========  ===  =====================  ==========================
 
 The DRC column of the detailed route gives the router's markers after its
 first route and after the last of three antenna passes; Ant gives the nets
-left over the antenna ratio.
+left over the antenna ratio. From run r3 on, a figure marked s comes from
+``signoff`` (every mode and corner, sign-off extraction), and the DRC column
+gives the router's markers and the kit deck's markers.
 
 \* The placer's routability estimate: the share of routing tiles over
 capacity on Metal2 to Metal5, not a global-route result.

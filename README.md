@@ -13,41 +13,45 @@ written over AHB-Lite, describe the mapping. The block is one flat level,
 ## Status
 
 The block is **not signed off**. The RTL is frozen at commit 2794177
-(`doc/plan.rst`, Section 5). The flow runs from RTL through clock trees,
-global route, detailed route, a repair stage on extracted parasitics, fill
-and GDS (`make finish`), and `make signoff` adds every `signoff` check and
-the project's own checks. Run r1 (`runs/full_r1.rst`) is the first pass of
-the full design through detailed routing: no global-route overflow, and
-76 router markers at the top edges of the two lower table macros after
-three antenna passes. Its routed database was lost when the stage script
-changed on disk during the run, so the ECO stage, fill, GDS and the full
-`signoff` run have not run on a routed layout, and no `signoff/pending`
-list exists yet. The changes that run r1 called for (a Metal5 strap
-clearance at macro edges, antenna margins, router bounds) are committed and
-have run through global route in run r2 (`runs/grt_r2.rst`: -0.144 ns and
-+0.047 ns hold after repair, no overflow), but not yet through detailed
-routing.
+(`doc/plan.rst`, Section 5). `make signoff` builds the level from RTL
+through clock trees, global and detailed route, an ECO stage that repairs
+on extracted parasitics, fill and GDS, then runs every `signoff` check and
+the project's own checks. Run r3 (`runs/full_r3.rst`) is the first pass
+through all of it, with the stages up to global route taken over from run
+r2 by their content stamps. Detailed routing ends with no marker and no
+antenna fault. The last whole sign-off run (ECO run e2, commit 1bcd5c2 with
+the DRC setting of 7fedd36) ended SIGNOFF FAIL with 26 checks passed and
+drc, slack, clocks, electrical and record failed; each miss stands in
+`signoff/pending` with its figure. LVS, routing, antenna, static IR drop,
+power, equivalence, crossings, gate-level simulation, coverage and mutants
+pass. The largest open items are setup at the slow corner (-0.883 ns),
+slew on long nets, and a well-spacing fault (NW.b1) along the top edges of
+the north ring macros. ECO runs e3 and e4 were running when this landed.
 
 The table below gives each target of the requirements against its measured
 value and the run that produced it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Sustained rate, reference layout | >= 3.0 subpixels/cycle | 3.745 (bench, rows 24 to 71); 3.671 (model, all rows) | `signoff --only bench`, RTL 2794177; `make model-rate` |
+| Sustained rate, reference layout | >= 3.0 subpixels/cycle | 3.745 (bench, rows 24 to 71); 3.671 (model, all rows) | `signoff` bench and goals, runs r3 and e2 |
 | Uncontended read to reorder slot | <= 5 cycles | 5, asserted in RTL on every grant | bench, RTL 2794177 |
-| Coverage, mutants | 90% lines and branches; 26/30, 14/20 | 99.3% lines, 98.3% branches; 29/30, 18/20 | `signoff --only coverage,mutants`, RTL 2794177 |
+| Coverage, mutants | 90% lines and branches; 85% and 70% | 99.3% lines, 98.3% branches; 29/30, 18/20 (three survivors, `doc/verification.rst` 3.1) | `signoff`, run e2 |
 | Cell count (synthesis, no ABC buffers) | about 31,000 | 36,093 at REORDER_DEPTH 12 | `make synth`, run p10 |
-| Setup, core_clk 9.434 ns, slow, 5% OCV | WNS >= 0 | -0.095 ns placed; -0.053 ns after the tree; -0.337 ns at global route (9 endpoints); r2: +0.003 ns after the tree, -0.144 ns at global route (10 endpoints) | runs p10, r1, r2 |
-| Hold, slow and fast | >= 0 | +0.053 / +0.050 ns after the tree; +0.071 / +0.049 ns at global route | run r1 |
-| Macro clock lead over the registers | about 0.5 ns | 0.33 to 0.66 ns after the tree, 0.33 to 1.11 ns at global route, slow | run r1 |
-| Register clock skew, core_clk | as low as practical | 0.555 ns after the tree, 1.055 ns at global route, slow | run r1 |
-| Global-route overflow | 0 | 0 gcells | run r1 |
-| Router markers, antennas | 0, 0 | 16 markers after the first route (17 iterations); 76 after three antenna passes (301 diodes), 0 antenna nets | run r1 |
-| Max transition | 1.2 ns base, 0.8 ns production | 1,112 misses at global route (estimate); repaired on extracted parasitics in the ECO stage | run r1 |
-| Hold buffers | < 6% of cell area (base) | 1.21% at global route | run r1 |
-| Utilization, routed | 50% | 48.1% at global route | run r1 |
-| Outline | 1.5 times as tall as wide | 2,510 x 3,765 um now; 2,460 x 3,690 um at 50% from the measured areas | floorplan; `doc/plan.rst`, Section 1.1.1 |
-| Static IR drop | <= 3% a rail | not run | open |
+| Setup, core_clk 9.434 ns, slow, 5% OCV | WNS >= 0 | -0.883 ns, 126 endpoints (sign-off, after ECO); -2.491 ns on the routed database before it | `signoff`, runs e2 and r3 |
+| Hold, every mode and corner | >= 0 | +0.044 ns worst (fast) | `signoff`, run e2 |
+| Macro clock lead over the registers | about 0.5 ns | 0.41 to 1.14 ns slow, routed | clock report, run r3 |
+| Register clock skew, core_clk | as low as practical | 1.015 ns slow, routed (flow extraction); 1.148 ns by sign-off | runs r3, e2 |
+| Router markers, antennas | 0, 0 | 0 and 0 after detailed route; 0 after ECO run e3's reroutes | runs r3, e3 |
+| DRC (kit deck) | 0 | 132 NW.b1 markers | `signoff`, runs r3 and e2 |
+| LVS | clean | pass | `signoff`, run e2 |
+| Max transition | 1.2 ns base | 789 pins over at the slow corner | `signoff`, run e2 |
+| Clock slew | 150 ps (typical) | 246 ps on 3 pins | `signoff`, run e2 |
+| Static IR drop | <= 3% a rail | 0.059% | `signoff`, run e2 |
+| Power, workload | reported | 59.5 mW (typical) | `signoff`, run e2 |
+| Hold buffers | < 6% of cell area (base) | 1.19% routed; 1.40% after ECO | own check, run r3; ECO report, run e2 |
+| Utilization, routed | 50% +/- 2 points | 48.12% | own check, run r3 |
+| Scan chains, reset X, TopMetal2 | pass | pass, pass, pass | own checks, run r3 |
+| Outline | 1.5 times as tall as wide | 2,510 x 3,765 um now; 2,460 x 3,690 um at 50% from the routed areas | `doc/plan.rst`, Section 1.1.1 |
 | Production ECO | hold 60 ps, slew 0.8 ns, within allowance | not started | open |
 
 ## Tools
