@@ -48,9 +48,9 @@ value and the run that produced it.
 | Clock slew | 150 ps (typical) | 246 ps on 3 pins | `signoff`, run e2 |
 | Static IR drop | <= 3% a rail | 0.059% | `signoff`, run e2 |
 | Power, workload | reported | 59.5 mW (typical) | `signoff`, run e2 |
-| Hold buffers | < 6% of cell area (base) | 1.19% routed; 1.40% after ECO | own check, run r3; ECO report, run e2 |
-| Utilization, routed | 50% +/- 2 points | 48.12% | own check, run r3 |
-| Scan chains, reset X, TopMetal2 | pass | pass, pass, pass | own checks, run r3 |
+| Hold buffers | < 6% of cell area (base) | 1.40% after ECO | own check, run e2 |
+| Utilization, routed | 50% +/- 2 points | 48.21% | own check, run e2 |
+| Scan chains, reset X, TopMetal2 | pass | pass, pass, pass | own checks, runs r3 and e2 |
 | Outline | 1.5 times as tall as wide | 2,510 x 3,765 um now; 2,460 x 3,690 um at 50% from the routed areas | `doc/plan.rst`, Section 1.1.1 |
 | Production ECO | hold 60 ps, slew 0.8 ns, within allowance | not started | open |
 
