@@ -40,6 +40,8 @@ utilization is standard cells and macros over the core.
    r2     r2 tree database        global route   -0.144      -0.483     +0.047     0         not run    0    1.225 / 48.1%          grt_r2.rst
    r3     r2 route database       detail route   -2.491 s    -26.72 s   -0.146 s   0         0 / 132    0    1.226 / 48.1%          full_r3.rst
    e2     r3 route database       ECO, sign-off  -0.883 s    -25.66 s   +0.044 s   0         100 / 132  0    1.235 / 48.2%          full_r3.rst
+   e3     r3 route database       ECO, sign-off  -0.884 s    -25.56 s   +0.044 s   0         0 / 132    0    1.235 / 48.2%          full_r3.rst
+   e4     r3 route database       ECO, stopped   n/a         n/a        n/a        n/a       not run    n/a  n/a                    full_r3.rst
    =====  ======================  =============  ==========  =========  =========  ========  =========  ===  =====================  ==========================
 
 The DRC column of the detailed route gives the router's markers after its

@@ -147,9 +147,10 @@ reroutes the nets whose pins changed. Its attempts are listed in order.
    e2     1bcd5c2   delay cell ahead of the reset synchronizer; STA    100 markers after each of its reroutes;
                     dont_touch on the FIRM cells                       signed off, Section 3.1
    e3     7fedd36   reroutes bounded at 20 iterations, DRC main        every reroute ends with 0 markers;
-                    rules only                                         sign-off running at the landing
-   e4     7b75986   no delay cell, scan_out buffers, margins 0.5 ns,   running at the landing
-                    25% slew and 15% capacitance
+                    rules only                                         signed off, Section 3.1
+   e4     7b75986   no delay cell, scan_out buffers, margins 0.5 ns,   1,076 slew misses, 517 buffers, 3,337
+                    25% slew and 15% capacitance                       nets to reroute; stopped after 64 minutes
+                                                                       in the incremental global route
    =====  ========  =================================================  ==========================================
 
 The repair itself was the same in e1, e2 and e3: 571 slew, 65 fanout and
@@ -161,34 +162,35 @@ ns hold on the flow's own extraction (1,600 slew misses).
 3.1 Results
 -----------
 
-Run e2 is the last that was signed off whole, in a copy of commit 1bcd5c2
-with the DRC setting of commit 7fedd36, in 78 minutes with six jobs
-(``make signoff``, /var/cache run F4):
+Runs e2 and e3 were signed off whole by ``make signoff``: e2 in a copy of
+commit 1bcd5c2 with the DRC setting of commit 7fedd36 (78 minutes, six
+jobs), e3 in a copy of commit 7fedd36 (52 minutes for the sign-off run,
+eight jobs). Both end the same way:
 
 .. code-block:: text
 
    SIGNOFF FAIL pxm (not signed off): 26 passed; failed: drc, slack, clocks,
    electrical, record; not applicable: frozen, levels, faults
 
-Each miss stands in signoff/pending with its figure.
+Each miss of e3, the run of record, stands in signoff/pending with its figure.
 
 .. table:: Routed database (r3) against the ECO runs, sign-off figures
 
    ===================================  ==================  ==================  ================
    Figure                               r3, no ECO          e2                  e3
    ===================================  ==================  ==================  ================
-   setup WNS / TNS, func slow (ns)      -2.491 / -26.72     -0.883 / -25.66     running
-   failing setup endpoints              106                 126                 running
-   hold WNS slow / typ / fast (ns)      -0.146 / -0.086 /   +0.123 / +0.097 /   running
-                                        -0.078              +0.044
-   pins over 1.2 ns slew, slow          2,416               789                 running
-   pins over capacitance, slow          63                  3                   running
-   clock slew, typical (ps)             232                 246                 running
+   setup WNS / TNS, func slow (ns)      -2.491 / -26.72     -0.883 / -25.66     -0.884 / -25.56
+   failing setup endpoints              106                 126                 124
+   hold WNS slow / typ / fast (ns)      -0.146 / -0.086 /   +0.123 / +0.097 /   +0.123 / +0.097 /
+                                        -0.078              +0.044              +0.044
+   pins over 1.2 ns slew, slow          2,416               789                 799
+   pins over capacitance, slow          63                  3                   3
+   clock slew, typical (ps)             232                 246                 246
    router markers, last route           0                   100                 0
-   sign-off routing, LVS                pass, pass          pass, pass          running
-   DRC markers (kit deck)               132 (NW.b1)         132 (NW.b1)         running
-   static drop, worst rail              0.058%              0.059%              running
-   power, workload (mW)                 59.35               59.51               running
+   sign-off routing, LVS                pass, pass          pass, pass          pass, pass
+   DRC markers (kit deck)               132 (NW.b1)         132 (NW.b1)         132 (NW.b1)
+   static drop, worst rail              0.058%              0.059%              0.059%
+   power, workload (mW)                 59.35               59.51               59.51
    cell area (mm2) / utilization        1.226 / 48.1%       1.235 / 48.2%       1.235 / 48.2%
    ===================================  ==================  ==================  ================
 
@@ -216,7 +218,17 @@ repair (the three capacitance misses), and was removed (ae0731d). The
 100 markers that e2's last reroute left were not found by sign-off's own
 routing check (0 shorts, 0 rule violations) or by LVS. Run e3's 20-iteration
 reroutes reached the router's guide and stubborn-tile passes and ended
-clean each time (100, 8, 1, 0 markers in the first reroute).
+clean each time (100, 8, 1, 0 markers in the first reroute). Its sign-off
+figures equal e2's within a few picoseconds, so the markers of e2 changed
+nothing that sign-off measures.
+
+Run e4 put the margins that e2 called for into the repair, which found
+1,076 slew misses against 571 and inserted 517 buffers against 278. The
+incremental global route of its 3,337 changed nets had not ended after 64
+minutes on one thread, against a few minutes in e3, and the run was
+stopped. A repair of that breadth needs either the whole database routed
+again from global route or a narrower repair (slew margins on the long
+channel nets only), and the next pass chooses between them.
 
 4 Own checks
 ============
@@ -266,8 +278,9 @@ with utilization at 48.21% and hold cells at 1.40% of cell area.
 =========
 
 No single ``make signoff`` has yet run from an empty build folder: the
-stages up to global route came from run r2 by their content stamps. ECO
-runs e3 and e4 were still running when this record landed. The kit's extra
+stages up to global route came from run r2 by their content stamps. The
+ECO stage of the current commit (scan_out buffers, no delay cell, the
+larger margins) has not completed a run (e4 was stopped). The kit's extra
 DRC rules ran only on the routed database without ECO (they passed, with
 two tiles over 100 minutes). The strict antenna deck of the flow notes was
 not run on the GDS. runs/signoff.csv has not been recorded.

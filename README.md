@@ -19,35 +19,37 @@ on extracted parasitics, fill and GDS, then runs every `signoff` check and
 the project's own checks. Run r3 (`runs/full_r3.rst`) is the first pass
 through all of it, with the stages up to global route taken over from run
 r2 by their content stamps. Detailed routing ends with no marker and no
-antenna fault. The last whole sign-off run (ECO run e2, commit 1bcd5c2 with
-the DRC setting of 7fedd36) ended SIGNOFF FAIL with 26 checks passed and
-drc, slack, clocks, electrical and record failed; each miss stands in
-`signoff/pending` with its figure. LVS, routing, antenna, static IR drop,
-power, equivalence, crossings, gate-level simulation, coverage and mutants
-pass. The largest open items are setup at the slow corner (-0.883 ns),
-slew on long nets, and a well-spacing fault (NW.b1) along the top edges of
-the north ring macros. ECO runs e3 and e4 were running when this landed.
+antenna fault. The run of record is ECO run e3 (commit 7fedd36, `make
+signoff` whole): SIGNOFF FAIL with 26 checks passed and drc, slack, clocks,
+electrical and record failed, each miss in `signoff/pending` with its
+figure. LVS, routing, antenna, static IR drop, power, equivalence,
+crossings, gate-level simulation, coverage and mutants pass, and the
+project's own checks pass on runs r3 and e2. The largest open items are setup at the slow corner
+(-0.884 ns), slew on long nets, and a well-spacing fault (NW.b1) along the
+top edges of the north ring macros. The ECO stage of the current commit
+has not completed a run (run e4 was stopped in its incremental global
+route).
 
 The table below gives each target of the requirements against its measured
 value and the run that produced it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Sustained rate, reference layout | >= 3.0 subpixels/cycle | 3.745 (bench, rows 24 to 71); 3.671 (model, all rows) | `signoff` bench and goals, runs r3 and e2 |
+| Sustained rate, reference layout | >= 3.0 subpixels/cycle | 3.745 (bench, rows 24 to 71); 3.671 (model, all rows) | `signoff` bench and goals, run e3 |
 | Uncontended read to reorder slot | <= 5 cycles | 5, asserted in RTL on every grant | bench, RTL 2794177 |
-| Coverage, mutants | 90% lines and branches; 85% and 70% | 99.3% lines, 98.3% branches; 29/30, 18/20 (three survivors, `doc/verification.rst` 3.1) | `signoff`, run e2 |
+| Coverage, mutants | 90% lines and branches; 85% and 70% | 99.3% lines, 98.3% branches; 29/30, 18/20 (three survivors, `doc/verification.rst` 3.1) | `signoff`, run e3 |
 | Cell count (synthesis, no ABC buffers) | about 31,000 | 36,093 at REORDER_DEPTH 12 | `make synth`, run p10 |
-| Setup, core_clk 9.434 ns, slow, 5% OCV | WNS >= 0 | -0.883 ns, 126 endpoints (sign-off, after ECO); -2.491 ns on the routed database before it | `signoff`, runs e2 and r3 |
-| Hold, every mode and corner | >= 0 | +0.044 ns worst (fast) | `signoff`, run e2 |
+| Setup, core_clk 9.434 ns, slow, 5% OCV | WNS >= 0 | -0.884 ns, 124 endpoints (sign-off, after ECO); -2.491 ns on the routed database before it | `signoff`, runs e3 and r3 |
+| Hold, every mode and corner | >= 0 | +0.044 ns worst (fast) | `signoff`, run e3 |
 | Macro clock lead over the registers | about 0.5 ns | 0.41 to 1.14 ns slow, routed | clock report, run r3 |
-| Register clock skew, core_clk | as low as practical | 1.015 ns slow, routed (flow extraction); 1.148 ns by sign-off | runs r3, e2 |
+| Register clock skew, core_clk | as low as practical | 1.015 ns slow, routed (flow extraction); 1.148 ns by sign-off | runs r3, e3 |
 | Router markers, antennas | 0, 0 | 0 and 0 after detailed route; 0 after ECO run e3's reroutes | runs r3, e3 |
-| DRC (kit deck) | 0 | 132 NW.b1 markers | `signoff`, runs r3 and e2 |
-| LVS | clean | pass | `signoff`, run e2 |
-| Max transition | 1.2 ns base | 789 pins over at the slow corner | `signoff`, run e2 |
-| Clock slew | 150 ps (typical) | 246 ps on 3 pins | `signoff`, run e2 |
-| Static IR drop | <= 3% a rail | 0.059% | `signoff`, run e2 |
-| Power, workload | reported | 59.5 mW (typical) | `signoff`, run e2 |
+| DRC (kit deck) | 0 | 132 NW.b1 markers | `signoff`, runs r3, e2 and e3 |
+| LVS | clean | pass | `signoff`, run e3 |
+| Max transition | 1.2 ns base | 799 pins over at the slow corner | `signoff`, run e3 |
+| Clock slew | 150 ps (typical) | 246 ps on 3 pins | `signoff`, run e3 |
+| Static IR drop | <= 3% a rail | 0.059% | `signoff`, run e3 |
+| Power, workload | reported | 59.5 mW (typical) | `signoff`, run e3 |
 | Hold buffers | < 6% of cell area (base) | 1.40% after ECO | own check, run e2 |
 | Utilization, routed | 50% +/- 2 points | 48.21% | own check, run e2 |
 | Scan chains, reset X, TopMetal2 | pass | pass, pass, pass | own checks, runs r3 and e2 |
