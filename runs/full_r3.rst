@@ -255,8 +255,9 @@ that the gate case was seen to fail on.
                              applies; worst 0.644 ns slow, 0.385 ns fast
    ================  ======  ====================================================
 
-On ECO run e2's final database the same six checks gave the same results,
-with utilization at 48.21% and hold cells at 1.40% of cell area.
+On the final databases of ECO runs e2 and e3 the same six checks gave the
+same results, with utilization at 48.21% and hold cells at 1.40% of cell
+area.
 
 5 Largest classes of violations
 ===============================

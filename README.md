@@ -24,7 +24,7 @@ signoff` whole): SIGNOFF FAIL with 26 checks passed and drc, slack, clocks,
 electrical and record failed, each miss in `signoff/pending` with its
 figure. LVS, routing, antenna, static IR drop, power, equivalence,
 crossings, gate-level simulation, coverage and mutants pass, and the
-project's own checks pass on runs r3 and e2. The largest open items are setup at the slow corner
+project's own checks pass on runs r3, e2 and e3. The largest open items are setup at the slow corner
 (-0.884 ns), slew on long nets, and a well-spacing fault (NW.b1) along the
 top edges of the north ring macros. The ECO stage of the current commit
 has not completed a run (run e4 was stopped in its incremental global
@@ -50,9 +50,9 @@ value and the run that produced it.
 | Clock slew | 150 ps (typical) | 246 ps on 3 pins | `signoff`, run e3 |
 | Static IR drop | <= 3% a rail | 0.059% | `signoff`, run e3 |
 | Power, workload | reported | 59.5 mW (typical) | `signoff`, run e3 |
-| Hold buffers | < 6% of cell area (base) | 1.40% after ECO | own check, run e2 |
-| Utilization, routed | 50% +/- 2 points | 48.21% | own check, run e2 |
-| Scan chains, reset X, TopMetal2 | pass | pass, pass, pass | own checks, runs r3 and e2 |
+| Hold buffers | < 6% of cell area (base) | 1.40% after ECO | own check, runs e2 and e3 |
+| Utilization, routed | 50% +/- 2 points | 48.21% | own check, runs e2 and e3 |
+| Scan chains, reset X, TopMetal2 | pass | pass, pass, pass | own checks, runs r3, e2 and e3 |
 | Outline | 1.5 times as tall as wide | 2,510 x 3,765 um now; 2,460 x 3,690 um at 50% from the routed areas | `doc/plan.rst`, Section 1.1.1 |
 | Production ECO | hold 60 ps, slew 0.8 ns, within allowance | not started | open |
 
