@@ -101,6 +101,84 @@ proc set_cell_limits {} {
     set_dont_use [get_lib_cells {*/sg13g2_lgcp_1 */sg13g2_sighold */sg13g2_dfrbp_2}]
 }
 
+# ============================================================================
+# Parasitic estimates
+# ============================================================================
+# Sign-off extracts the slow corner with 1.12 times the nominal capacitance
+# and the fast corner with 0.88 times (the C_UNIT of its SPEF), and counts the
+# kit's 20 ohm a cut on Via1 to Via4, 4 on TopVia1 and 2.2 on TopVia2. The
+# platform's estimates are nominal, with 2 ohm a cut. The estimates take the
+# sign-off figures at each corner, so that repair sees what sign-off will.
+# (ECO run e3 repaired to -0.459 ns by nominal extraction, and sign-off read
+# -0.884 ns.)
+set corner_cap_scale {slow 1.12 fast 0.88}
+set cut_ohms {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+
+proc set_estimates {} {
+    global platform_dir corner_cap_scale cut_ohms
+    set in [open $platform_dir/setRC.tcl]
+    set lines [split [read $in] "\n"]
+    close $in
+    set layers 0
+    foreach {corner scale} $corner_cap_scale {
+        foreach line $lines {
+            if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)$} $line -> layer res cap]} {
+                set_layer_rc -corner $corner -layer $layer -resistance $res -capacitance [expr {$cap * $scale}]
+                incr layers
+            } elseif {[regexp {^set_wire_rc -(signal|clock) -resistance (\S+) -capacitance (\S+)$} $line -> kind res cap]} {
+                set_wire_rc -corner $corner -$kind -resistance $res -capacitance [expr {$cap * $scale}]
+            }
+        }
+        dict for {via ohms} $cut_ohms {
+            set_layer_rc -corner $corner -via $via -resistance [expr {$ohms / 1000.0}]
+        }
+    }
+    if {$layers != 5 * [dict size $corner_cap_scale]} {
+        error "set_estimates: expected five layer lines in $platform_dir/setRC.tcl, found [expr {$layers / [dict size $corner_cap_scale]}]"
+    }
+}
+
+# Extract the loaded routed database as sign-off does: the kit's pattern
+# rules with its cut resistances, one nominal SPEF, and a copy for each corner
+# whose capacitance unit carries the corner's scale. Returns {corner path ...}.
+# extract_parasitics drops the router's patches from the database in memory,
+# so a stage that saves its database afterwards extracts in a session of its
+# own (extract.tcl).
+proc extract_corners {nominal} {
+    global platform_dir corner_cap_scale cut_ohms
+    set tech [ord::get_db_tech]
+    dict for {layer ohms} [dict merge {Cont 22.0} $cut_ohms] {
+        [$tech findLayer $layer] setResistance $ohms
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $nominal
+    set in [open $nominal]
+    fconfigure $in -translation binary
+    set text [read $in]
+    close $in
+    set written {}
+    foreach {corner scale} $corner_cap_scale {
+        set scaled $text
+        if {[regsub -line {^\*C_UNIT 1 PF$} $scaled "*C_UNIT $scale PF" scaled] != 1} {
+            error "extract_corners: no '*C_UNIT 1 PF' line in $nominal"
+        }
+        set path [file rootname $nominal]_$corner.spef
+        set out [open $path w]
+        fconfigure $out -translation binary
+        puts -nonewline $out $scaled
+        close $out
+        lappend written $corner $path
+    }
+    return $written
+}
+
+proc read_corners {spefs} {
+    foreach {corner path} $spefs {
+        read_spef -corner $corner $path
+    }
+}
+
 proc load_stage {odb} {
     global results_dir flow_dir platform_dir
     read_views
@@ -108,7 +186,21 @@ proc load_stage {odb} {
     set_cell_limits
     read_sdc $flow_dir/pxm_func.sdc
     source $platform_dir/setRC.tcl
+    set_estimates
     set_layers
+}
+
+# Repair covers the shift paths as well as the functional ones. scan_en is
+# let switch, so the chains get hold cells, but its own paths stay untimed:
+# both sign-off modes hold it constant, and its input delays on two clocks
+# would otherwise make fabric-to-core paths. In shift mode core_rst_n is a
+# clocked input of the synchronizer's first stage, which sign-off checks for
+# hold (run r3: -0.146 ns at the slow corner), while functional mode takes
+# that hold check out as asynchronous; repair keeps the check.
+proc repair_view {} {
+    unset_case_analysis [get_ports scan_en]
+    set_false_path -from [get_ports scan_en]
+    unset_path_exceptions -hold -from [get_ports core_rst_n] -to [get_pins {u_reset_sync.u_sync.stage1_q*/D}]
 }
 
 proc save_stage {odb} {

@@ -192,12 +192,10 @@ puts "moved beside their pins: $moved_ties ties; moved to the spine: $moved_cell
 # Scan enable
 # ============================================================================
 # The functional SDC holds scan_en at 0, which leaves its net of some 12,000
-# SCE pins unbuffered and the shift paths out of hold repair. The flow lets it
-# switch from here on, so it gets a buffer tree and the chains get hold cells.
-# Its own paths stay untimed: both sign-off modes hold it constant, and its
-# input delays on two clocks would otherwise make fabric-to-core paths.
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
+# SCE pins unbuffered and the shift paths out of hold repair. From here on
+# repair_view (common.tcl) lets it switch, so it gets a buffer tree and the
+# chains get hold cells.
+repair_view
 estimate_parasitics -placement
 repair_design -verbose
 set_placement_padding -global -left 1 -right 1
@@ -375,9 +373,45 @@ save_stage 4_0_trees.odb
 # at its root, each about 0.1 ns.
 set ::clock_tree_built 1
 read_sdc $flow_dir/pxm_func.sdc
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
+repair_view
 estimate_parasitics -placement
+
+# ============================================================================
+# Clock pins with slow edges
+# ============================================================================
+# The tree builder hangs a few sinks straight on a long branch net among the
+# buffers of the next level. One such net spanned 1.1 mm of the north band,
+# and two registers on it saw 246 ps of clock slew at the typical corner
+# against sign-off's 150 ps (run r3); with these estimates they read 0.56 ns
+# at the slow corner. Each sink whose clock pin is slower than 0.15 ns at the
+# slow corner, about 0.12 ns at the typical one, gets a leaf buffer of its own
+# beside it.
+set slow_clock_pins {}
+foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > 0.15} {
+        lappend slow_clock_pins [list $pin $slew]
+    }
+}
+set leaf_index 0
+foreach entry $slow_clock_pins {
+    lassign $entry pin slew
+    set name [get_full_name $pin]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set box  [$inst getBBox]
+    set net  [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName]
+    set buffer clock_leaf_fix_$leaf_index
+    insert_buffer -net $net -load_pins $pin -buffer_cell sg13g2_buf_8 \
+        -buffer_name $buffer -net_name ${buffer}_net \
+        -location [list [dbu [$box xMin]] [dbu [$box yMin]]]
+    puts [format "leaf buffer %s for %s (%.3f ns on %s)" $buffer $name $slew $net]
+    incr leaf_index
+}
+puts "clock pins given a leaf buffer for slew: $leaf_index"
+if {$leaf_index} {
+    detailed_placement
+    estimate_parasitics -placement
+}
 
 set lead_target 0.5
 set lead [macro_lead slow]

@@ -18,8 +18,7 @@ load_stage 5_2_route.odb
 set block [ord::get_db_block]
 
 # Shift paths stay in hold repair, as in the route stages.
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
+repair_view
 
 # ============================================================================
 # Extracted parasitics
@@ -28,16 +27,11 @@ set_false_path -from [get_ports scan_en]
 # net keeps its extracted parasitics. The extraction before the repair runs
 # in a session of its own (extract.tcl), since it drops the router's patches
 # from the database that this stage saves.
-proc read_extracted {spef} {
-    read_spef -corner slow $spef
-    read_spef -corner fast $spef
-}
-
 set spef_before $results_dir/5_3_before_eco.spef
 exec env PXM_STAGE=5_2_route.odb PXM_SPEF=$spef_before \
     openroad -exit -no_init -threads [thread_count] $flow_dir/extract.tcl >@ stdout 2>@ stderr
 estimate_parasitics -placement
-read_extracted $spef_before
+read_corners [list slow [file rootname $spef_before]_slow.spef fast [file rootname $spef_before]_fast.spef]
 timing_summary $reports_dir/5_3_timing_before.txt "routed, extracted, before repair"
 
 # ============================================================================
@@ -79,12 +73,13 @@ remove_fillers
 global_route -start_incremental
 
 # Slew and capacitance first, with margin, since the new buffers' own wires
-# are estimated. Sign-off extracts the slow corner with 1.12 times the
-# nominal capacitance used here: in ECO run e2 this stage left 394 slew
-# misses and -0.461 ns by its own extraction, and sign-off read 789 and
-# -0.883 ns, hence margins that cover the difference.
-repair_design -slew_margin 25 -cap_margin 15 -verbose
-repair_timing -setup -setup_margin 0.5 -repair_tns 100 -verbose
+# are estimated. The extraction is sign-off's (extract_corners), so the
+# margins cover only the estimated and rerouted wires. With nominal
+# extraction and larger margins (25% slew, 15% capacitance, 0.5 ns setup)
+# the repair changed 3,337 nets, whose incremental global route ran for
+# over an hour (run e4).
+repair_design -slew_margin 15 -cap_margin 10 -verbose
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
 repair_timing -hold  -hold_margin  0.05 -verbose
 
 # Scan outputs
@@ -176,10 +171,7 @@ if {![design_is_routed]} {
 # Result on extracted parasitics
 # ============================================================================
 save_stage 5_3_eco.odb
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results_dir/5_3_after_eco.spef
-read_extracted $results_dir/5_3_after_eco.spef
+read_corners [extract_corners $results_dir/5_3_after_eco.spef]
 timing_summary $reports_dir/5_3_timing_after.txt "routed, extracted, after repair"
 set summary [open $reports_dir/5_3_eco_summary.txt w]
 puts $summary [format "%-26s %8d" "nets rerouted" $rerouted]

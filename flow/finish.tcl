@@ -29,13 +29,8 @@ write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fi
 # ============================================================================
 # Extracted timing at both corners
 # ============================================================================
-# One extraction with the platform's rules serves both corners here. The
-# sign-off extraction uses max and min RC at the slow and fast corners.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results_dir/6_final.spef
-read_spef -corner slow $results_dir/6_final.spef
-read_spef -corner fast $results_dir/6_final.spef
+# Extracted as sign-off extracts (extract_corners, common.tcl).
+read_corners [extract_corners $results_dir/6_final.spef]
 
 timing_summary $reports_dir/6_timing.txt "final, extracted"
 clock_report $reports_dir/6_clock_tree.txt

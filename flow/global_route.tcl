@@ -10,8 +10,7 @@ set ::clock_tree_built 1
 load_stage 4_cts.odb
 
 # Shift paths stay in hold repair (cts.tcl).
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
+repair_view
 set_placement_padding -global -left 1 -right 1
 
 # Route, and stop with the congestion map unless the overflow is a few

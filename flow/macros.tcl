@@ -93,4 +93,65 @@ foreach inst [sram_instances] {
 # macro's Metal1 obstruction, so it is cut as well.
 cut_rows -halo_width_x $halo -halo_width_y 1.0
 
+# ============================================================================
+# NWell clearance at the macros' NWell edges
+# ============================================================================
+# The SRAM draws NWell along the top edge of its unmirrored view, which is
+# the top edge of an R0 macro and the bottom edge of an MX one. A row whose
+# facing edge lies 1.0 um above the two north ring macros brought its NWell
+# 0.63 um from theirs: 132 NW.b1 markers in runs r3, e2 and e3. The south
+# band's top row, 2.3 um below the lower table macros, was clean. So a row
+# whose edge lies within 2 um of a macro's NWell edge loses its span over
+# the macro, and the next row, one row height further, takes its place.
+set nwell_gap 2.0
+
+# Split a row around the x range from x0 to x1 (dbu)
+proc cut_row_span {row x0 x1} {
+    set block   [ord::get_db_block]
+    set site    [$row getSite]
+    set name    [$row getName]
+    set orient  [$row getOrient]
+    set dir     [$row getDirection]
+    set spacing [$row getSpacing]
+    set right   [[$row getBBox] xMax]
+    lassign [$row getOrigin] origin_x origin_y
+    odb::dbRow_destroy $row
+    set left_sites [expr {($x0 - $origin_x) / $spacing}]
+    if {$left_sites > 0} {
+        odb::dbRow_create $block ${name}_w $site $origin_x $origin_y $orient $dir $left_sites $spacing
+    }
+    set start [expr {$origin_x + (($x1 - $origin_x + $spacing - 1) / $spacing) * $spacing}]
+    set right_sites [expr {($right - $start) / $spacing}]
+    if {$right_sites > 0} {
+        odb::dbRow_create $block ${name}_e $site $start $origin_y $orient $dir $right_sites $spacing
+    }
+}
+
+set nwell_cuts 0
+foreach inst [sram_instances] {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - [um $halo]}]
+    set x1 [expr {[$box xMax] + [um $halo]}]
+    if {[$inst getOrient] eq "R0"} {
+        set low  [$box yMax]
+        set high [expr {[$box yMax] + [um $nwell_gap]}]
+        set edge yMin
+    } else {
+        set low  [expr {[$box yMin] - [um $nwell_gap]}]
+        set high [$box yMin]
+        set edge yMax
+    }
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        set y [$row_box $edge]
+        if {$y < $low || $y > $high} continue
+        if {[$row_box xMax] <= $x0 || [$row_box xMin] >= $x1} continue
+        puts [format "row %s cut over %s: edge %.2f um from the macro's NWell edge" \
+                  [$row getName] [$inst getName] [dbu [expr {abs($y - ($edge eq "yMin" ? $low : $high))}]]]
+        cut_row_span $row $x0 $x1
+        incr nwell_cuts
+    }
+}
+puts "rows cut at macro NWell edges: $nwell_cuts"
+
 save_stage 2_2_macros.odb

@@ -102,7 +102,18 @@ set reset_sync_input [get_pins {u_reset_sync.u_sync.stage1_q*/D}]
 
 # core_rst_n is asserted and released asynchronously. In this mode it reaches
 # only the first stage of its synchronizer, and the bound keeps the wire short.
-set_max_delay 9.434 -ignore_clock_latency -from [get_ports core_rst_n] -to $reset_sync_input
+# The port's arrival counts from the mean clock arrival at the registers, as
+# every port budget does, so the bound is one period after that arrival: the
+# port's half-period budget leaves half a period for the wire, buffers and
+# setup time. (A bound of one period from the clock edge counted the budget
+# and a 4.3 ns tree arrival against it, and left 0.09 ns: ECO run e3.)
+# Sign-off times one corner a session. The flow loads its slow and fast
+# corners together, and the bound, a setup limit, takes the slow arrival.
+if {[catch {mean_clock_arrival core_clk} core_mean]} {
+    set core_mean [mean_clock_arrival core_clk slow]
+}
+set reset_bound [expr {$core_mean + 9.434}]
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports core_rst_n] -to $reset_sync_input
 # An asynchronous input has no hold relation to core_clk.
 set_false_path -hold -from [get_ports core_rst_n] -to $reset_sync_input
 
