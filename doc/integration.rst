@@ -72,7 +72,10 @@ Port budgets count from the mean clock arrival at the block's registers.
    ==================  ====================  ====================
 
 Drivers are taken as sg13g2_buf_4 (sg13g2_buf_8 on clocks) and loads as
-20 fF. Every AHB output comes from a register, and src_ready and pnl_valid
+20 fF. core_rst_n enters a synchronizer and is asynchronous in functional
+mode; its path to the synchronizer is bounded at one period after the mean
+clock arrival, as the other half-period ports are, and its hold is timed in
+scan shift, where it is a clocked input. Every AHB output comes from a register, and src_ready and pnl_valid
 come from registers.
 
 5 Test

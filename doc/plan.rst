@@ -80,7 +80,13 @@ The pin channels are hard placement keep-outs. The A_DOUT capture registers
 are fixed in the channel rows nearest their pins before global placement, so
 the read stage loses only a short stub, and no other cell is legalized into
 a channel. Rows that end within 1 um of a macro edge are cut, because the
-macro's Metal1 obstruction removes their rail.
+macro's Metal1 obstruction removes their rail. The SRAM draws NWell along
+the top edge of its unmirrored view (the top of an R0 macro, the bottom of
+an MX one), so a row whose edge lies within 2 um of that edge also loses its
+span over the macro. Only the row 1.02 um above the two north ring macros
+is cut so; it had put its NWell 0.63 um from theirs (132 NW.b1 markers in
+runs r3, e2 and e3), while the south band's top row, 2.3 um below the lower
+table macros, was clean.
 
 1.3 Pins
 --------
@@ -168,7 +174,21 @@ enables are held low during shift. Shift runs at 25 MHz in both domains.
 Each chain drives its scan_out port through an AND gate opened by
 test_mode, so the ports stay at 0 in functional mode.
 
-5 RTL freeze
+5 Parasitics in the flow
+========================
+
+Sign-off extracts with the kit's pattern rules and cut resistances (20 ohm a
+cut on Via1 to Via4, 4 on TopVia1, 2.2 on TopVia2) and scales the
+capacitance by 1.12 at the slow corner and 0.88 at the fast one. The flow's
+estimates from placement and global route take the same scales and cut
+resistances, and its extraction of the routed database writes one nominal
+SPEF and a copy for each corner with the corner's capacitance unit
+(flow/common.tcl). On the final database of ECO run e3 those copies equal
+sign-off's SPEFs below the date line, so the repair on the routed database
+sees the parasitics that sign-off times. Before, the stage repaired on the
+nominal extraction to -0.459 ns, and sign-off read -0.884 ns.
+
+6 RTL freeze
 ============
 
 The RTL is frozen at commit 2794177, the registered memory-test select in

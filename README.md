@@ -13,7 +13,7 @@ written over AHB-Lite, describe the mapping. The block is one flat level,
 ## Status
 
 The block is **not signed off**. The RTL is frozen at commit 2794177
-(`doc/plan.rst`, Section 5). `make signoff` builds the level from RTL
+(`doc/plan.rst`, Section 6). `make signoff` builds the level from RTL
 through clock trees, global and detailed route, an ECO stage that repairs
 on extracted parasitics, fill and GDS, then runs every `signoff` check and
 the project's own checks. Run r3 (`runs/full_r3.rst`) is the first pass
