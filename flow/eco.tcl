@@ -79,7 +79,11 @@ global_route -start_incremental
 # the repair changed 3,337 nets, whose incremental global route ran for
 # over an hour (run e4).
 repair_design -slew_margin 15 -cap_margin 10 -verbose
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
+# Removing a buffer merges two nets, and the incremental router then looks
+# for the global route of each at the joining pin. The routed database has
+# only detailed wires, so the merge stopped with GRT-0703 (run e5, 40
+# iterations into the setup repair); buffers stay.
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal -verbose
 repair_timing -hold  -hold_margin  0.05 -verbose
 
 # Scan outputs
