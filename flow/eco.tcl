@@ -144,7 +144,23 @@ foreach net [$block getNets] {
     incr rerouted
 }
 puts "nets to reroute: $rerouted"
-global_route -end_incremental -congestion_report_file $reports_dir/5_3_congestion.rpt
+# The incremental route starts from the guides saved with the database,
+# whose channel mouths are full, and the new buffers in the channels add
+# to them. With the default 50 congestion iterations its maze routing, on
+# one thread, ran for over an hour in run e4. Ten iterations bound
+# it; a gcell left over is for the detailed router, and the report counts it.
+file delete $reports_dir/5_3_congestion.rpt
+global_route -end_incremental -congestion_iterations 10 -allow_congestion \
+    -congestion_report_file $reports_dir/5_3_congestion.rpt
+set eco_overflow 0
+if {[file exists $reports_dir/5_3_congestion.rpt]} {
+    set in [open $reports_dir/5_3_congestion.rpt]
+    while {[gets $in line] >= 0} {
+        if {[string match "violation type:*" [string trim $line]]} { incr eco_overflow }
+    }
+    close $in
+}
+puts "incremental global route overflow: $eco_overflow gcells"
 
 # The router turns to its guide and stubborn-tile passes only once few
 # markers are left. In run r3 the reroute of 1,994 nets still had 142 after
@@ -179,6 +195,7 @@ read_corners [extract_corners $results_dir/5_3_after_eco.spef]
 timing_summary $reports_dir/5_3_timing_after.txt "routed, extracted, after repair"
 set summary [open $reports_dir/5_3_eco_summary.txt w]
 puts $summary [format "%-26s %8d" "nets rerouted" $rerouted]
+puts $summary [format "%-26s %8d" "overflowed gcells" $eco_overflow]
 puts $summary [format "%-26s %8d" "antenna repair passes" $antenna_passes]
 puts $summary [format "%-26s %8d" "nets with antenna faults" $antenna_nets]
 close $summary
