@@ -161,6 +161,12 @@ if {[file exists $reports_dir/5_3_congestion.rpt]} {
     close $in
 }
 puts "incremental global route overflow: $eco_overflow gcells"
+# The antenna passes below reroute their nets through the same router, which
+# keeps the last call's settings. With ten iterations a pass left congested
+# guides, and the detailed router stops on those (DRT-0352, run e6); the
+# passes of run e3 ran with the default 50 and no congestion allowed.
+grt::set_congestion_iterations 50
+grt::set_allow_congestion 0
 
 # The router turns to its guide and stubborn-tile passes only once few
 # markers are left. In run r3 the reroute of 1,994 nets still had 142 after
