@@ -147,10 +147,13 @@ puts "nets to reroute: $rerouted"
 # The incremental route starts from the guides saved with the database,
 # whose channel mouths are full, and the new buffers in the channels add
 # to them. With the default 50 congestion iterations its maze routing, on
-# one thread, ran for over an hour in run e4. Ten iterations bound
-# it; a gcell left over is for the detailed router, and the report counts it.
+# one thread, ran for over an hour in run e4. Ten iterations bound it, and
+# runs e6 and e7 ended them with no overflow. Congestion is not allowed: with
+# it allowed the router kept congested guides, and the antenna passes'
+# detailed route stopped on them (DRT-0352, runs e6 and e7). A route left
+# overflowed stops the stage here instead.
 file delete $reports_dir/5_3_congestion.rpt
-global_route -end_incremental -congestion_iterations 10 -allow_congestion \
+global_route -end_incremental -congestion_iterations 10 \
     -congestion_report_file $reports_dir/5_3_congestion.rpt
 set eco_overflow 0
 if {[file exists $reports_dir/5_3_congestion.rpt]} {
@@ -162,11 +165,9 @@ if {[file exists $reports_dir/5_3_congestion.rpt]} {
 }
 puts "incremental global route overflow: $eco_overflow gcells"
 # The antenna passes below reroute their nets through the same router, which
-# keeps the last call's settings. With ten iterations a pass left congested
-# guides, and the detailed router stops on those (DRT-0352, run e6); the
-# passes of run e3 ran with the default 50 and no congestion allowed.
+# keeps the last call's settings; they run with its default 50 iterations,
+# as in run e3.
 grt::set_congestion_iterations 50
-grt::set_allow_congestion 0
 
 # The router turns to its guide and stubborn-tile passes only once few
 # markers are left. In run r3 the reroute of 1,994 nets still had 142 after
