@@ -114,6 +114,20 @@ each pin channel driving the two facing macros. The branch is delayed at its
 root until the macros lead the register tree by about 0.5 ns at the slow
 corner. fabric_clk has its own tree over the south band.
 
+After the tree builder, the stage puts repeaters on the wire from the clock
+port to the root buffer and on every clock net whose pins span more than
+300 um, and a leaf buffer beside each clock pin slower than 0.15 ns at the
+slow corner. Without them the builder left a 2 mm trunk and 0.5 to 1 mm
+wires between gate-tree levels. Their delay on global-route parasitics, with
+the layers and cuts the router chose, was up to 0.44 ns a net above the
+placement estimate the builder balanced on: the register tree's skew was
+0.48 ns on placement estimates and 1.85 ns at global route, the lead grew
+from 0.49 to 1.35 ns, and global route found 884 hold endpoints (run r4).
+With the repeaters the two estimates agree (skew 1.32 and 1.41 ns, lead
+0.51 and 1.04 ns, 11 hold endpoints at global route, run h2). The skew that
+remains comes from the repeaters themselves, which the builder did not
+balance, and is the next item of clock work.
+
 2.2 Macro clock lead
 --------------------
 
@@ -153,7 +167,10 @@ closes with +1.33 ns at placement (run p6).
 
 The grid has Metal1 rails on every row, horizontal Metal5 straps 2.2 um wide
 every eight rows (30.24 um) across the standard cells and across the
-macros' vertical Metal4 supply pins (VDD!, VDDARRAY!, VSS!), and vertical
+macros' vertical Metal4 supply pins (VDD!, VDDARRAY!, VSS!), but not along
+the pin channels inside the macro columns, where the rows take their supply
+from the TopMetal1 straps through their rail vias and the channel's signals
+need the Metal5 tracks at its mouth, and vertical
 TopMetal1 straps 6 um wide, alternating VSS and VDD every 30 um (a 60 um
 pitch for each net). The TopMetal1 straps are the block's supply pins. TopMetal2 is left to the chip
 and the block draws nothing on it. Rails join the grid under the TopMetal1
