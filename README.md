@@ -26,9 +26,17 @@ figure. LVS, routing, antenna, static IR drop, power, equivalence,
 crossings, gate-level simulation, coverage and mutants pass, and the
 project's own checks pass on runs r3, e2 and e3. The largest open items are setup at the slow corner
 (-0.884 ns), slew on long nets, and a well-spacing fault (NW.b1) along the
-top edges of the north ring macros. The ECO stage of the current commit
-has not completed a run (run e4 was stopped in its incremental global
-route).
+top edges of the north ring macros.
+
+Since run e3 the flow's estimates and extraction use sign-off's corner
+scales and cut resistances (its SPEFs are reproduced byte for byte,
+`doc/plan.rst` Section 5), rows are cut where they would bring NWell within
+2 um of a macro's (the NW.b1 cause), the core_rst_n bound counts from the
+mean clock arrival, the Metal5 straps stay off the pin channels, and the
+clock tree gets repeaters on long wires (`runs/grt_h.rst`). Run r4, the
+first `make signoff` from an empty build folder, and run h2, with the
+straps and repeaters, are in progress; until one of them completes, the
+figures below are run e3's.
 
 The table below gives each target of the requirements against its measured
 value and the run that produced it.
