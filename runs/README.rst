@@ -42,6 +42,16 @@ utilization is standard cells and macros over the core.
    e2     r3 route database       ECO, sign-off  -0.883 s    -25.66 s   +0.044 s   0         100 / 132  0    1.235 / 48.2%          full_r3.rst
    e3     r3 route database       ECO, sign-off  -0.884 s    -25.56 s   +0.044 s   0         0 / 132    0    1.235 / 48.2%          full_r3.rst
    e4     r3 route database       ECO, stopped   n/a         n/a        n/a        n/a       not run    n/a  n/a                    full_r3.rst
+   e5a    r3 route database       ECO, stopped   -0.746 e    n/a        n/a        n/a       not run    n/a  n/a                    eco_e5_e8.rst
+   e5b    r3 route database       ECO, stopped   n/a         n/a        n/a        n/a       not run    n/a  n/a                    eco_e5_e8.rst
+   e6     r3 route database       ECO, failed    +0.007 e    n/a        +0.050 e   0         0 / n/a    129  n/a                    eco_e5_e8.rst
+   e7     r3 route database       ECO, failed    +0.007 e    n/a        +0.050 e   0         0 / n/a    129  n/a                    eco_e5_e8.rst
+   e8     r3 route database       ECO, stopped   n/a         n/a        n/a        n/a       not run    n/a  n/a                    eco_e5_e8.rst
+   r4     empty folder, 36,105    clock trees    -0.423      -0.477     +0.050     n/a       not run    n/a  1.222 / 48.1%          full_r4.rst
+   r4     r4 tree database        global route   -0.662      -9.076     -0.587     0         not run    0    1.249 / 48.4%          full_r4.rst
+   r4     r4 route database       detail route   -0.629 x    -1.564 x   -0.108 x   0         0          0    1.251 / 48.4%          full_r4.rst
+   h1     r4 netlist, straps      global route   -2.293 b    -249.1 b   -0.727 b   0         not run    n/a  n/a                    grt_h.rst
+   h2     h1 placement, repeaters global route   -0.136      -0.503     +0.014     0         not run    0    1.254 / 48.4%          grt_h.rst
    =====  ======================  =============  ==========  =========  =========  ========  =========  ===  =====================  ==========================
 
 The DRC column of the detailed route gives the router's markers after its
@@ -49,6 +59,12 @@ first route and after the last of three antenna passes; Ant gives the nets
 left over the antenna ratio. From run r3 on, a figure marked s comes from
 ``signoff`` (every mode and corner, sign-off extraction), and the DRC column
 gives the router's markers and the kit deck's markers.
+
+From run e5a on, a figure marked e is the ECO stage's own timing on
+sign-off's parasitics after its repair (for e5a, where its setup repair
+stopped), x the same before its repair, and b the global-route figure before
+the stage's repair. For runs e6 and e7 the Ant column gives the nets that the
+first antenna pass found.
 
 \* The placer's routability estimate: the share of routing tiles over
 capacity on Metal2 to Metal5, not a global-route result.

@@ -1,0 +1,60 @@
+.. ============================================================================
+.. full_r4.rst : make signoff from an empty build folder
+.. ============================================================================
+
+=====================================================
+Run r4: the whole level from an empty build folder
+=====================================================
+
+Run r4 is the first ``make signoff`` that built every stage, from synthesis
+on, in an empty build folder, at eight threads. Synthesis to placement ran
+as ``make place`` and the rest as ``make signoff`` in a copy of commit
+54a70da. When the ECO stage began, make was stopped and ``make signoff``
+went on in a copy of commit 74d962a, whose files differ from 54a70da's only
+in the ECO stage (``flow/eco.tcl``, runs e5 to e8): every earlier stage was
+taken over by its content stamp, so the run equals ``make signoff`` of
+commit 74d962a. New in this pass: estimates and extraction on sign-off's
+parasitics, the row cut at the north macros' NWell edge, the core_rst_n
+bound from the mean clock arrival with its shift-mode hold repaired, and
+leaf buffers for slow clock pins. Timing is at the slow corner (1.08 V,
+125 C) for setup and at the fast corner for hold unless a corner is named.
+
+1 Stages
+========
+
+.. table:: Stage times and figures of run r4
+
+   ==================  =======  =================================================================
+   Stage               Minutes  Result
+   ==================  =======  =================================================================
+   synthesis           1        43,469 cells; 36,105 without ABC buffers; 12 macros
+   floorplan to scan   1        rows ROW_673 cut over both north ring macros (NWell edge 1.02 um)
+   grid                1        Metal5 straps across the whole core, as in run r3
+   global placement    2.5
+   detailed placement  17       HPWL +5% in legalization
+   clock trees         6.5      19 leaf buffers for slow clock pins; 12 macro delay buffers;
+                                setup -0.423 ns (2 endpoints), hold +0.050 ns; skew 0.480 ns
+   global route        71       no overflow; before repair -1.726 ns, 803 hold endpoints;
+                                after repair -0.662 ns (64), hold -0.587 ns (2); 973 slew pins
+   detailed route      110      first route 59 min, 32,990 markers to 0; antenna passes of 133,
+                                11 and 4 nets (222, 25, 5 diodes); 0 markers, 0 antenna nets
+   ECO stage           see 2
+   ==================  =======  =================================================================
+
+The global-route stage took 71 minutes, most of it in hold repair: on
+global-route parasitics the register tree's skew was 1.85 ns against 0.48
+ns on placement estimates, and the macro lead 1.35 ns against 0.49 ns. Run
+h1 and h2 (``runs/grt_h.rst``) found the causes (full channel mouths, long
+clock wires) and their fixes.
+
+2 ECO stage
+===========
+
+The routed database, extracted as sign-off extracts, read -0.629 ns setup
+at 9 endpoints, -0.108 ns hold at the fast corner, 1,723 slew pins and 45
+capacitance pins before the repair. Run r3's routed database had read
+-2.491 ns at sign-off, with nominal estimates before routing. The repair
+found 794 slew misses (323 buffers, 487 resized cells), repaired setup to
++0.102 ns with 53 resized cells and 12 buffers, and hold to +0.050 ns with
+68 hold cells; 206 capture registers were resized. 2,284 nets were
+rerouted; the incremental global route ended with no overflow in minutes.
