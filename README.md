@@ -33,10 +33,16 @@ scales and cut resistances (its SPEFs are reproduced byte for byte,
 `doc/plan.rst` Section 5), rows are cut where they would bring NWell within
 2 um of a macro's (the NW.b1 cause), the core_rst_n bound counts from the
 mean clock arrival, the Metal5 straps stay off the pin channels, and the
-clock tree gets repeaters on long wires (`runs/grt_h.rst`). Run r4, the
-first `make signoff` from an empty build folder, and run h2, with the
-straps and repeaters, are in progress; until one of them completes, the
-figures below are run e3's.
+clock tree gets repeaters on long wires (`runs/grt_h.rst`). Run r4
+(`runs/full_r4.rst`) is the first `make signoff` from an empty build
+folder (commit 74d962a). Its routed database read -0.629 ns setup at 9
+endpoints on sign-off's parasitics before the ECO stage (run r3: -2.491 ns),
+and its ECO stage repaired to +0.102 ns setup and +0.050 ns hold by the
+same parasitics; the stage's first antenna pass was still routing, with
+about 100 router markers left, at this commit, so run r4 has no sign-off
+verdict yet. Run h2 (straps and repeaters, commit 03bd12b) is routed with
+3 router markers and no antenna fault, and is in its ECO stage. Until one
+of them has a sign-off verdict, the figures below are run e3's.
 
 The table below gives each target of the requirements against its measured
 value and the run that produced it.
