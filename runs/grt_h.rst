@@ -93,11 +93,22 @@ stage's repair then took 10 minutes in place of 71. The skew that remains
 comes from the repeaters, which the tree builder did not balance; the tree
 stage's own repair covered it with hold cells (2.08% of cell area).
 
-4 Next
+4 Run h2 routed
+===============
+
+Run h2 went on with ``make signoff`` in a copy of commit 03bd12b, whose
+files up to global route equal those of 08cba9e, at six threads beside
+run r4. Detailed routing took 125 minutes: the first route ended its 17
+iterations with 1 marker, and two antenna passes (125 and 7 nets) each
+ended with 2 and 3; no antenna fault is left. The three markers are one
+Metal2 short between table_capture[125] and VSS at (820.0, 570.6) um, at
+the spine side of the west table channel's mouth, which the ECO stage's
+reroute may clear. Its ECO stage had begun at the time of this record.
+
+5 Next
 ======
 
-Run h2 was not taken past global route in this session: detailed route,
-the ECO stage and sign-off take about four hours. The next full pass takes
-commit 08cba9e or later from an empty build folder. The repeaters are to be
-placed before the tree builder balances, or balanced after it, so that the
-skew falls below the 0.48 ns that placement estimates showed.
+The next full pass takes commit 03bd12b or later from an empty build
+folder. The repeaters are to be placed before the tree builder balances, or
+balanced after it, so that the skew falls below the 0.48 ns that placement
+estimates showed.
