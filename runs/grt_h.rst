@@ -103,7 +103,16 @@ iterations with 1 marker, and two antenna passes (125 and 7 nets) each
 ended with 2 and 3; no antenna fault is left. The three markers are one
 Metal2 short between table_capture[125] and VSS at (820.0, 570.6) um, at
 the spine side of the west table channel's mouth, which the ECO stage's
-reroute may clear. Its ECO stage had begun at the time of this record.
+reroute may clear.
+
+Extracted as sign-off extracts, the routed database read -0.435 ns setup,
+-0.050 ns hold at the fast corner, 1,580 slew pins and 15 capacitance pins
+before the ECO stage, against -0.629 ns, -0.108 ns, 1,723 and 45 for run
+r4. The stage's repair found 739 slew misses (349 buffers, 454 resized
+cells), reached +0.025 ns setup and +0.050 ns hold (52 hold cells) by the
+same parasitics, and left 2,162 nets to reroute, with no overflow in the
+incremental global route. Its detailed route had begun at the time of this
+record.
 
 5 Next
 ======
