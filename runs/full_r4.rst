@@ -38,7 +38,8 @@ leaf buffers for slow clock pins. Timing is at the slow corner (1.08 V,
                                 after repair -0.662 ns (64), hold -0.587 ns (2); 973 slew pins
    detailed route      110      first route 59 min, 32,990 markers to 0; antenna passes of 133,
                                 11 and 4 nets (222, 25, 5 diodes); 0 markers, 0 antenna nets
-   ECO stage           see 2
+   ECO stage           123      see Section 2; six threads of run h2 ran beside it
+   fill, views, GDS    2
    ==================  =======  =================================================================
 
 The global-route stage took 71 minutes, most of it in hold repair: on
@@ -58,3 +59,29 @@ found 794 slew misses (323 buffers, 487 resized cells), repaired setup to
 +0.102 ns with 53 resized cells and 12 buffers, and hold to +0.050 ns with
 68 hold cells; 206 capture registers were resized. 2,284 nets were
 rerouted; the incremental global route ended with no overflow in minutes.
+
+The reroute took the 2,284 nets from 24,237 markers to none in 15
+iterations. Three antenna passes followed (92, 10 and 1 nets; 204, 20 and
+1 diodes), each ending with no marker: the first needed 13 iterations, the
+antenna pass of runs e6 and e7 having stopped on congested guides before
+it began. The stage ends with no marker and no antenna fault.
+
+.. table:: Run r4 on sign-off's parasitics, flow timing
+
+   ===========================  ===============  ===============
+   Figure                       before the ECO   final database
+   ===========================  ===============  ===============
+   setup WNS, slow (endpoints)  -0.629 (9)       -0.403 (17)
+   setup TNS, slow              -1.564           -2.516
+   hold WNS, fast (endpoints)   -0.108 (19)      +0.048 (0)
+   slew pins over 1.2 ns        1,723            573
+   capacitance pins             45               5
+   hold cells, share of area    2.15%            2.22%
+   utilization                  48.4%            48.5%
+   ===========================  ===============  ===============
+
+The repair's own figure, +0.102 ns, was reached with estimated wires for
+the new buffers and rerouted nets; the final extraction, with their routed
+wires and 225 antenna diodes, reads -0.403 ns. Which paths lost the
+difference was not analysed in this run.
+
