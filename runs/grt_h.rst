@@ -111,8 +111,9 @@ before the ECO stage, against -0.629 ns, -0.108 ns, 1,723 and 45 for run
 r4. The stage's repair found 739 slew misses (349 buffers, 454 resized
 cells), reached +0.025 ns setup and +0.050 ns hold (52 hold cells) by the
 same parasitics, and left 2,162 nets to reroute, with no overflow in the
-incremental global route. Its detailed route had begun at the time of this
-record.
+incremental global route. Its reroute was stopped in its second iteration
+(1,774 markers) to leave the cores to run r4's sign-off, so run h2 has no
+final database.
 
 5 Next
 ======
