@@ -122,7 +122,9 @@ wires between gate-tree levels. Their delay on global-route parasitics, with
 the layers and cuts the router chose, was up to 0.44 ns a net above the
 placement estimate the builder balanced on: the register tree's skew was
 0.48 ns on placement estimates and 1.85 ns at global route, the lead grew
-from 0.49 to 1.35 ns, and global route found 884 hold endpoints (run r4).
+from 0.49 to 1.35 ns, and global route found 884 hold endpoints (run r4);
+the final database read 0.97 ns of skew and a 0.64 ns mean lead, so the
+global-route figures overstated the routed tree.
 With the repeaters the two estimates agree (skew 1.32 and 1.41 ns, lead
 0.51 and 1.04 ns, 11 hold endpoints at global route, run h2). The skew that
 remains comes from the repeaters themselves, which the builder did not

@@ -50,6 +50,7 @@ utilization is standard cells and macros over the core.
    r4     empty folder, 36,105    clock trees    -0.423      -0.477     +0.050     n/a       not run    n/a  1.222 / 48.1%          full_r4.rst
    r4     r4 tree database        global route   -0.662      -9.076     -0.587     0         not run    0    1.249 / 48.4%          full_r4.rst
    r4     r4 route database       detail route   -0.629 x    -1.564 x   -0.108 x   0         0          0    1.251 / 48.4%          full_r4.rst
+   r4     r4 route database       ECO, sign-off  -0.403 s    -2.516 s   +0.048 s   0         0 / 4      0    1.260 / 48.5%          full_r4.rst
    h1     r4 netlist, straps      global route   -2.293 b    -249.1 b   -0.727 b   0         not run    n/a  n/a                    grt_h.rst
    h2     h1 place, repeaters     global route   -0.136      -0.503     +0.014     0         not run    0    1.254 / 48.4%          grt_h.rst
    h2     h2 route database       detail route   -0.435 x    -8.254 x   -0.050 x   0         3          0    1.255 / 48.4%          grt_h.rst

@@ -85,3 +85,38 @@ the new buffers and rerouted nets; the final extraction, with their routed
 wires and 225 antenna diodes, reads -0.403 ns. Which paths lost the
 difference was not analysed in this run.
 
+
+3 Sign-off
+==========
+
+``signoff run signoff/pxm.toml -j 8`` on the final database took 63
+minutes, with the kit's main DRC rules (as for every run since e3).
+
+.. code-block:: text
+
+   SIGNOFF FAIL pxm (not signed off): 26 passed; failed: clocks, electrical;
+   open: drc, slack, record; not applicable: frozen, levels, faults
+
+- slack: setup -0.40253 ns at the slow corner in functional mode, 17 of
+  21,526 endpoints, TNS -2.516 ns, all from u_queue.head_q[10] to blend
+  stage 1 (u_blend.s1_a_q and s1_b_q); the flow's final extraction read the
+  same -0.403 ns. Hold passes in both modes at every corner; the worst is
+  +0.048 ns. The shift-mode hold of core_rst_n, -0.146 ns in run r3, passes.
+- clocks: the clock-pin slew passes at every corner (run e3: 246 ps on 3
+  pins); the check failed only on its pending row, which named a miss that
+  is gone.
+- electrical: 573 slew pins at the slow corner (worst 3.83 ns), 108 at the
+  typical one, 48 SRAM inputs over 0.38 ns at the fast one (worst 0.87 ns),
+  5 capture-register outputs at up to 570 fF. The scan_out ports now have
+  their buffers; that pending row named a miss that is gone.
+- drc: 4 NW.b1 markers at the channel edges of three macros; the 132 along
+  the north ring macros' top edges are gone.
+- record: runs/signoff.csv is written once timing closes.
+
+LVS, routing (no marker), antenna, static IR drop, power (59.8 mW), grid,
+equivalence, crossings, gate-level simulation, bench (sustained rate
+3.745), coverage and mutants pass.
+
+The project's own checks ran after it (``make signoff``): scan shift
+simulation through all eight chains, the four-state reset simulation,
+utilization 48.48%, hold-cell share 2.22% and the TopMetal2 check pass.

@@ -115,6 +115,14 @@ incremental global route. Its reroute was stopped in its second iteration
 (1,774 markers) to leave the cores to run r4's sign-off, so run h2 has no
 final database.
 
+Run r4's final database, extracted as sign-off extracts, read a
+register-tree skew of 0.974 ns at the slow corner and a mean macro lead of
+0.64 ns (0.37 to 0.94 ns): global-route parasitics overstated both, and the
+hold repair at global route worked against that overstatement. The
+repeaters still take the trunk and the long gate-tree wires out of the
+estimate's error, and the routed setup before the ECO stage improved from
+-0.629 ns (r4) to -0.435 ns (h2).
+
 5 Next
 ======
 
