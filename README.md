@@ -28,10 +28,12 @@ coverage and mutants pass, and hold passes in every mode and corner.
 The largest open items are setup at the slow corner (-0.403 ns at 17
 endpoints, head select to blend stage 1), 573 slew pins on long nets, 48
 SRAM inputs over their fast-corner slew limit, 5 capture-register outputs
-over 300 fF, and 4 NW.b1 markers at channel edges. Their common cause is the
-pin channels' mouths, which carry over 300 nets each, and a register tree
-whose skew grows from 0.48 ns on placement estimates to 1.85 ns once
-routed. Runs h1 and h2 (`runs/grt_h.rst`, commit 03bd12b) keep the Metal5
+over 300 fF, and 4 NW.b1 markers at channel edges. In run e3 the worst
+slew and capacitance misses were traced to nets that the router takes
+around a macro column because its channel mouth, with over 300 nets, is
+full; run r4's have not been traced. The setup paths launch from registers
+clocked later than their capture registers (register skew 0.97 ns on the
+routed design). The four NW.b1 markers are not analysed yet. Runs h1 and h2 (`runs/grt_h.rst`, commit 03bd12b) keep the Metal5
 straps off the channels and put repeaters on long clock wires: at global
 route they took the hold misses from 803 endpoints to 11 and the routed
 setup from -0.629 to -0.435 ns before the ECO stage; run h2 was stopped in
