@@ -117,6 +117,10 @@ LVS, routing (no marker), antenna, static IR drop, power (59.8 mW), grid,
 equivalence, crossings, gate-level simulation, bench (sustained rate
 3.745), coverage and mutants pass.
 
-The project's own checks ran after it (``make signoff``): scan shift
+The project's own checks ran after it (``make signoff``, 5 minutes): scan shift
 simulation through all eight chains, the four-state reset simulation,
 utilization 48.48%, hold-cell share 2.22% and the TopMetal2 check pass.
+The clock-slew script reports its figures (worst 0.560 ns at the slow
+corner, on clkbuf_leaf_5_core_clk/A, 20,526 clock-tree pins) and applies no
+bar, since no SDC sets a clock-path transition limit. ``make signoff``
+exited with status 1, from the sign-off verdict alone.
