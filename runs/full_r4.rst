@@ -110,7 +110,12 @@ minutes, with the kit's main DRC rules (as for every run since e3).
   5 capture-register outputs at up to 570 fF. The scan_out ports now have
   their buffers; that pending row named a miss that is gone.
 - drc: 4 NW.b1 markers at the channel edges of three macros; the 132 along
-  the north ring macros' top edges are gone.
+  the north ring macros' top edges are gone. Each of the four is a logic
+  cell in the channel row next to the macro's pin edge, about 393 um from
+  the macro's origin: wire20607 and wire20635 under ring4 and ring6, the
+  clock leaf buffer clock_leaf_fix_1322807 and u_table_desc0's capture clock
+  gate above desc0. The SRAM draws NWell at that edge there; the fill cells
+  beside them are clean.
 - record: runs/signoff.csv is written once timing closes.
 
 LVS, routing (no marker), antenna, static IR drop, power (59.8 mW), grid,

@@ -33,7 +33,7 @@ slew and capacitance misses were traced to nets that the router takes
 around a macro column because its channel mouth, with over 300 nets, is
 full; run r4's have not been traced. The setup paths launch from registers
 clocked later than their capture registers (register skew 0.97 ns on the
-routed design). The four NW.b1 markers are not analysed yet. Runs h1 and h2 (`runs/grt_h.rst`, commit 03bd12b) keep the Metal5
+routed design). The four NW.b1 markers are logic cells in a channel row next to a macro's pin edge, about 393 um from the macro's origin, where the SRAM also draws NWell. Runs h1 and h2 (`runs/grt_h.rst`, commit 03bd12b) keep the Metal5
 straps off the channels and put repeaters on long clock wires: at global
 route they took the hold misses from 803 endpoints to 11 and the routed
 setup from -0.629 to -0.435 ns before the ECO stage; run h2 was stopped in
