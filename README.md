@@ -8,7 +8,7 @@ cut-out, four subpixels a beat. A row table and up to 3,072 run descriptors,
 written over AHB-Lite, describe the mapping. The block is one flat level,
 `pxm`, in IHP SG13G2 at 106 MHz, with twelve 1024x64 single-port SRAMs.
 
-<img src="runs/pxm_placed.png" width="240" alt="placed pxm: SRAM columns at the west and east edges, logic in the spine and north band">
+<img src="runs/pxm_routed_r4.png" width="240" alt="routed pxm, run r4: SRAM columns at the west and east edges, logic in the spine and north band">
 
 ## Status
 
