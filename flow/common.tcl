@@ -76,9 +76,13 @@ proc sram_liberty {corner} {
     close $in
     set count [regsub -all {max_capacitance(\s*):(\s*)"6\.4e-14"} $text {max_capacitance\1:\2 0.064} text]
     if {$count != 1} { error "expected one A_DOUT max_capacitance in $source, found $count" }
-    set out [open $copy w]
+    # Stages and checks may run side by side and read the copy while another
+    # writes it, so each writes its own file and renames it into place.
+    set part $copy.[pid].part
+    set out [open $part w]
     puts -nonewline $out $text
     close $out
+    file rename -force $part $copy
     return $copy
 }
 
