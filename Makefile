@@ -96,7 +96,9 @@ place-timing: $(RESULTS)/3_4_placed.odb
 check-placed: $(RESULTS)/3_4_placed.odb
 	scripts/check_placed.sh $(RESULTS)/3_4_placed.odb
 
-check-floorplan: $(RESULTS)/3_4_placed.odb
+# Each check writes the run-time copy of the SRAM Liberty (common.tcl), so the
+# checks run one after another even under make -j.
+check-floorplan: $(RESULTS)/3_4_placed.odb | check-placed
 	PXM_ODB=$(RESULTS)/3_4_placed.odb $(OPENROAD) scripts/check_floorplan.tcl
 
 early: $(RESULTS)/3_4_placed.odb

@@ -76,13 +76,9 @@ proc sram_liberty {corner} {
     close $in
     set count [regsub -all {max_capacitance(\s*):(\s*)"6\.4e-14"} $text {max_capacitance\1:\2 0.064} text]
     if {$count != 1} { error "expected one A_DOUT max_capacitance in $source, found $count" }
-    # Stages and checks may run side by side and read the copy while another
-    # writes it, so each writes its own file and renames it into place.
-    set part $copy.[pid].part
-    set out [open $part w]
+    set out [open $copy w]
     puts -nonewline $out $text
     close $out
-    file rename -force $part $copy
     return $copy
 }
 
