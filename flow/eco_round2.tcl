@@ -1,0 +1,313 @@
+# ============================================================================
+# eco_round2.tcl : second repair round on the repaired routed database
+# ============================================================================
+
+# The first round (eco.tcl) repairs the routed database on its extraction,
+# and its rerouted nets come back with detours of their own. In run r4 it
+# left three kinds of misses, each of which this round takes up:
+#   - setup: every failing path (-0.403 ns, 17 endpoints) ran through one
+#     hold cell (sg13g2_dlygate4sd3_1, 0.65 ns) that hold repair at global
+#     route had put at the reorder queue's head register output, ahead of its
+#     whole functional fan-out, for a scan-shift load further down;
+#   - slew and capacitance on rerouted nets (573 pins at the slow corner);
+#   - NW.b1: the SRAM draws a continuous NWell strip along its pin edge,
+#     0.225 um outside its boundary, and four macros had a row whose NWell
+#     faced that strip 0.785 to 0.905 um away (the macro stage clears only
+#     the opposite, unmirrored top edge).
+# As in the first round, only new, resized and moved cells move, and only
+# nets whose pins changed or moved lose their wires.
+
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/timing_report.tcl
+source $flow_dir/clock_report.tcl
+
+proc stamp_time {what} {
+    puts "[clock format [clock seconds] -format %H:%M:%S -gmt 1] $what"
+}
+
+set ::clock_tree_built 1
+load_stage 5_3_eco.odb
+set block [ord::get_db_block]
+
+# Shift paths stay in hold repair, as in the route stages.
+repair_view
+
+# ============================================================================
+# Extracted parasitics
+# ============================================================================
+stamp_time "extraction"
+set spef_before $results_dir/5_4_before_eco.spef
+exec env PXM_STAGE=5_3_eco.odb PXM_SPEF=$spef_before \
+    openroad -exit -no_init -threads [thread_count] $flow_dir/extract.tcl >@ stdout 2>@ stderr
+estimate_parasitics -placement
+read_corners [list slow [file rootname $spef_before]_slow.spef fast [file rootname $spef_before]_fast.spef]
+timing_summary $reports_dir/5_4_timing_before.txt "routed, extracted, before second repair"
+
+# ============================================================================
+# Net and cell signatures (as in eco.tcl)
+# ============================================================================
+proc net_signature {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
+                          [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [list PORT [$bterm getName]]
+    }
+    return [lsort $pins]
+}
+
+proc cell_signature {inst} {
+    return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+set net_before [dict create]
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set net_before [$net getName] [net_signature $net]
+}
+set cell_before [dict create]
+foreach inst [$block getInsts] {
+    dict set cell_before [$inst getName] [cell_signature $inst]
+}
+
+# ============================================================================
+# NWell clearance at the SRAM pin edges
+# ============================================================================
+# The SRAM's NWell strip runs along its whole pin edge and reaches 0.225 um
+# past the boundary: below an R0 macro, above an MX one. A standard-cell
+# row's NWell reaches 0.39 um past the row's VDD edge, which is its top in an
+# R0 row and its bottom in an MX row. Where such an edge faces the strip
+# closer than 2 um (the rule is 1.8 um, NW.b1), the row's span along the
+# macro is cut, as the macro stage does at the other edge, and its cells are
+# legalized into the rows beside it.
+set strip_reach 0.225
+set row_nwell_reach 0.39
+set nwell_gap 2.0
+
+# Split a row around the x range from x0 to x1 (dbu), as in macros.tcl
+proc cut_row_span {row x0 x1} {
+    set block   [ord::get_db_block]
+    set site    [$row getSite]
+    set name    [$row getName]
+    set orient  [$row getOrient]
+    set dir     [$row getDirection]
+    set spacing [$row getSpacing]
+    set right   [[$row getBBox] xMax]
+    lassign [$row getOrigin] origin_x origin_y
+    odb::dbRow_destroy $row
+    set left_sites [expr {($x0 - $origin_x) / $spacing}]
+    if {$left_sites > 0} {
+        odb::dbRow_create $block ${name}_w $site $origin_x $origin_y $orient $dir $left_sites $spacing
+    }
+    set start [expr {$origin_x + (($x1 - $origin_x + $spacing - 1) / $spacing) * $spacing}]
+    set right_sites [expr {($right - $start) / $spacing}]
+    if {$right_sites > 0} {
+        odb::dbRow_create $block ${name}_e $site $start $origin_y $orient $dir $right_sites $spacing
+    }
+}
+
+set cut_boxes {}
+foreach inst [sram_instances] {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - [um $nwell_gap]}]
+    set x1 [expr {[$box xMax] + [um $nwell_gap]}]
+    set pins_down [expr {[$inst getOrient] eq "R0"}]
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box xMax] <= $x0 || [$row_box xMin] >= $x1} continue
+        set row_up [expr {[$row getOrient] eq "R0"}]
+        if {$pins_down} {
+            # a row below the macro whose NWell is at its top
+            if {!$row_up || [$row_box yMax] > [$box yMin]} continue
+            set gap [expr {([$box yMin] - [um $strip_reach]) - ([$row_box yMax] + [um $row_nwell_reach])}]
+        } else {
+            # a row above the macro whose NWell is at its bottom
+            if {$row_up || [$row_box yMin] < [$box yMax]} continue
+            set gap [expr {([$row_box yMin] - [um $row_nwell_reach]) - ([$box yMax] + [um $strip_reach])}]
+        }
+        if {$gap >= [um $nwell_gap]} continue
+        puts [format "row %s cut along %s's pin edge: NWell %.3f um from the macro's strip" \
+                  [$row getName] [$inst getName] [dbu $gap]]
+        set cx0 [expr {max($x0, [$row_box xMin])}]
+        set cx1 [expr {min($x1, [$row_box xMax])}]
+        lappend cut_boxes [list $cx0 [$row_box yMin] $cx1 [$row_box yMax]]
+        cut_row_span $row $x0 $x1
+    }
+}
+puts "row spans cut at SRAM pin edges: [llength $cut_boxes]"
+
+# Cells on a cut span, and their neighbours within a few rows, are let move:
+# the first must leave, and the second make room for them beside the
+# channel's fixed capture registers.
+set room 12.0
+set evicted {}
+set unlocked [dict create]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} continue
+    if {[string match sg13g2_fill* [$master getName]]} continue
+    set ibox [$inst getBBox]
+    foreach cut $cut_boxes {
+        lassign $cut cx0 cy0 cx1 cy1
+        if {[$ibox xMax] <= $cx0 || [$ibox xMin] >= $cx1} continue
+        if {[$ibox yMin] < $cy1 && [$ibox yMax] > $cy0} {
+            lappend evicted $inst
+            dict set unlocked [$inst getName] 1
+        } elseif {[$ibox yMax] > $cy0 - [um $room] && [$ibox yMin] < $cy1 + [um $room]} {
+            dict set unlocked [$inst getName] 1
+        }
+    }
+}
+puts "cells on cut spans: [llength $evicted], let move: [dict size $unlocked]"
+
+# ============================================================================
+# Repair
+# ============================================================================
+remove_fillers
+global_route -start_incremental
+
+# Hold cells on failing setup paths become plain buffers, and hold repair
+# below puts the delay back where the hold miss is, on the load side, where
+# setup allows it.
+set setup_margin 0.1
+set hold_on_setup [dict create]
+foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 5000 \
+                      -endpoint_path_count 1 -slack_max $setup_margin] {
+    foreach point [get_property $path_end points] {
+        set cell [get_cells -quiet -of_objects [get_property $point pin]]
+        if {$cell eq ""} continue
+        if {[string match sg13g2_dlygate* [get_property $cell ref_name]]} {
+            dict set hold_on_setup [get_full_name $cell] [get_property $path_end slack]
+        }
+    }
+}
+dict for {name slack} $hold_on_setup {
+    puts [format "hold cell %s on a setup path (slack %.3f ns) becomes sg13g2_buf_2" $name $slack]
+    replace_cell [get_cells $name] [lindex [get_lib_cells */sg13g2_buf_2] 0]
+}
+puts "hold cells on setup paths replaced: [dict size $hold_on_setup]"
+
+stamp_time "repair"
+repair_design -slew_margin 15 -cap_margin 10 -verbose
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -verbose
+repair_timing -hold  -hold_margin  0.05 -verbose
+
+# Cells that kept their master and place stay where they are, except those
+# let move above; new and resized cells are legalized around them. FIRM
+# capture registers that were resized or evicted are legalized and made
+# FIRM again (eco.tcl).
+set locked {}
+set released {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set status [$inst getPlacementStatus]
+    set kept [expr {[dict exists $cell_before $name] && [dict get $cell_before $name] eq [cell_signature $inst]
+                    && ![dict exists $unlocked $name]}]
+    if {$status eq "FIRM" && !$kept} {
+        $inst setPlacementStatus PLACED
+        lappend released $inst
+    } elseif {$status eq "PLACED" && $kept} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+puts "fixed cells released: [llength $released]"
+
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+foreach inst $released {
+    $inst setPlacementStatus FIRM
+}
+check_placement -verbose
+
+# No cell may stay on a cut span.
+set left_on_cuts 0
+foreach inst $evicted {
+    set ibox [$inst getBBox]
+    foreach cut $cut_boxes {
+        lassign $cut cx0 cy0 cx1 cy1
+        if {[$ibox xMax] > $cx0 && [$ibox xMin] < $cx1 && [$ibox yMin] < $cy1 && [$ibox yMax] > $cy0} {
+            puts "left on a cut span: [$inst getName]"
+            incr left_on_cuts
+        }
+    }
+}
+if {$left_on_cuts} {
+    error "$left_on_cuts cells left on cut row spans"
+}
+
+# ============================================================================
+# Reroute the changed nets (as in eco.tcl)
+# ============================================================================
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {[dict exists $net_before $name] && [dict get $net_before $name] eq [net_signature $net]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr rerouted
+}
+puts "nets to reroute: $rerouted"
+stamp_time "global route"
+file delete $reports_dir/5_4_congestion.rpt
+global_route -end_incremental -congestion_iterations 10 \
+    -congestion_report_file $reports_dir/5_4_congestion.rpt
+set eco_overflow 0
+if {[file exists $reports_dir/5_4_congestion.rpt]} {
+    set in [open $reports_dir/5_4_congestion.rpt]
+    while {[gets $in line] >= 0} {
+        if {[string match "violation type:*" [string trim $line]]} { incr eco_overflow }
+    }
+    close $in
+}
+puts "incremental global route overflow: $eco_overflow gcells"
+grt::set_congestion_iterations 50
+
+set route_args [list \
+    -output_drc           $reports_dir/5_4_eco_drc.rpt \
+    -output_maze          $results_dir/5_4_maze.log \
+    -drc_report_iter_step 5 \
+    -droute_end_iter      20 \
+    -verbose              1]
+stamp_time "detailed route"
+detailed_route {*}$route_args
+
+set antenna_passes 0
+while {[check_antennas] > 0 && $antenna_passes < 3} {
+    incr antenna_passes
+    stamp_time "antenna pass $antenna_passes"
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+    detailed_route {*}$route_args
+}
+set antenna_nets [check_antennas -report_file $reports_dir/5_4_antennas.txt]
+global_connect
+
+if {![design_is_routed]} {
+    error "nets left unrouted after the repair"
+}
+
+# ============================================================================
+# Result on extracted parasitics
+# ============================================================================
+stamp_time "save"
+save_stage 5_4_eco.odb
+read_corners [extract_corners $results_dir/5_4_after_eco.spef]
+timing_summary $reports_dir/5_4_timing_after.txt "routed, extracted, after second repair"
+set summary [open $reports_dir/5_4_eco_summary.txt w]
+puts $summary [format "%-26s %8d" "row spans cut" [llength $cut_boxes]]
+puts $summary [format "%-26s %8d" "cells moved off cut spans" [llength $evicted]]
+puts $summary [format "%-26s %8d" "hold cells replaced" [dict size $hold_on_setup]]
+puts $summary [format "%-26s %8d" "nets rerouted" $rerouted]
+puts $summary [format "%-26s %8d" "overflowed gcells" $eco_overflow]
+puts $summary [format "%-26s %8d" "antenna repair passes" $antenna_passes]
+puts $summary [format "%-26s %8d" "nets with antenna faults" $antenna_nets]
+close $summary
+stamp_time "done"
