@@ -164,14 +164,12 @@ foreach inst [$block getInsts] {
 puts "cells on cut spans: [llength $evicted], let move: [dict size $unlocked]"
 
 # ============================================================================
-# Repair
+# Hold cells on failing setup paths
 # ============================================================================
-remove_fillers
-global_route -start_incremental
-
-# Hold cells on failing setup paths become plain buffers, and hold repair
-# below puts the delay back where the hold miss is, on the load side, where
-# setup allows it.
+# They become plain buffers, and hold repair below puts the delay back where
+# the hold miss is, on the load side, where setup allows it. A cell swapped
+# outside the resizer leaves its nets' parasitics invalid (EST-0104 in the
+# repair), so the estimates and the extraction are read again.
 set setup_margin 0.1
 set hold_on_setup [dict create]
 foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 5000 \
@@ -189,6 +187,14 @@ dict for {name slack} $hold_on_setup {
     replace_cell [get_cells $name] [lindex [get_lib_cells */sg13g2_buf_2] 0]
 }
 puts "hold cells on setup paths replaced: [dict size $hold_on_setup]"
+estimate_parasitics -placement
+read_corners [list slow [file rootname $spef_before]_slow.spef fast [file rootname $spef_before]_fast.spef]
+
+# ============================================================================
+# Repair
+# ============================================================================
+remove_fillers
+global_route -start_incremental
 
 stamp_time "repair"
 repair_design -slew_margin 15 -cap_margin 10 -verbose
