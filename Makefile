@@ -127,6 +127,9 @@ signoff-rtl:
 # The whole level from RTL to GDS, sign-off's every check, then the
 # project's own checks. signoff/pxm.toml reads the default build folder.
 .PHONY: signoff power-sources
+
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 power-sources: $(BUILD_DIR)/power.toml
 
 $(BUILD_DIR)/power.toml: $(RESULTS)/2_5_pdn.odb scripts/power_sources.tcl
@@ -134,7 +137,7 @@ $(BUILD_DIR)/power.toml: $(RESULTS)/2_5_pdn.odb scripts/power_sources.tcl
 
 signoff: finish power-sources
 	status=0; \
-	signoff run signoff/pxm.toml -j $(NUM_CORES) || status=1; \
+	signoff run signoff/pxm.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
