@@ -88,6 +88,14 @@ is cut so; it had put its NWell 0.63 um from theirs (132 NW.b1 markers in
 runs r3, e2 and e3), while the south band's top row, 2.3 um below the lower
 table macros, was clean.
 
+The SRAM also draws a continuous NWell strip along its pin edge, 0.225 um
+outside its boundary. Below ring banks 4 and 6 and above descriptor macros 0
+and 2 the channel row nearest the pins is an N row whose NWell faces that
+strip 0.905 um (ring) or 0.785 um (descriptor) away, under the 1.8 um of
+NW.b1 (four markers, run r4). The second ECO round cuts those four row spans
+and legalizes their cells, the capture registers among them, into the rows
+beside them; the macro stage does not yet make that cut.
+
 1.3 Pins
 --------
 
@@ -114,21 +122,19 @@ each pin channel driving the two facing macros. The branch is delayed at its
 root until the macros lead the register tree by about 0.5 ns at the slow
 corner. fabric_clk has its own tree over the south band.
 
-After the tree builder, the stage puts repeaters on the wire from the clock
-port to the root buffer and on every clock net whose pins span more than
-300 um, and a leaf buffer beside each clock pin slower than 0.15 ns at the
-slow corner. Without them the builder left a 2 mm trunk and 0.5 to 1 mm
-wires between gate-tree levels. Their delay on global-route parasitics, with
-the layers and cuts the router chose, was up to 0.44 ns a net above the
-placement estimate the builder balanced on: the register tree's skew was
-0.48 ns on placement estimates and 1.85 ns at global route, the lead grew
-from 0.49 to 1.35 ns, and global route found 884 hold endpoints (run r4);
-the final database read 0.97 ns of skew and a 0.64 ns mean lead, so the
-global-route figures overstated the routed tree.
-With the repeaters the two estimates agree (skew 1.32 and 1.41 ns, lead
-0.51 and 1.04 ns, 11 hold endpoints at global route, run h2). The skew that
-remains comes from the repeaters themselves, which the builder did not
-balance, and is the next item of clock work.
+After the tree builder, the stage puts a leaf buffer beside each clock pin
+slower than 0.15 ns at the slow corner. The builder leaves a 2 mm trunk and
+0.5 to 1 mm wires between gate-tree levels. Their delay on global-route
+parasitics, with the layers and cuts the router chose, was up to 0.44 ns a
+net above the placement estimate the builder balanced on: the register
+tree's skew was 0.48 ns on placement estimates and 1.85 ns at global route,
+the lead grew from 0.49 to 1.35 ns, and global route found 884 hold
+endpoints (run r4). Repeaters on the trunk and on every clock net whose pins
+span more than 300 um made the two estimates agree (skew 1.32 and 1.41 ns,
+lead 0.51 and 1.04 ns, 11 hold endpoints at global route, run h2), but the
+builder did not balance them, so the skew on placement estimates rose from
+0.48 to 1.32 ns. Run h2 did not reach sign-off, and the flow keeps run r4's
+tree. A tree balanced on routed parasitics is the next item of clock work.
 
 2.2 Macro clock lead
 --------------------
@@ -169,10 +175,7 @@ closes with +1.33 ns at placement (run p6).
 
 The grid has Metal1 rails on every row, horizontal Metal5 straps 2.2 um wide
 every eight rows (30.24 um) across the standard cells and across the
-macros' vertical Metal4 supply pins (VDD!, VDDARRAY!, VSS!), but not along
-the pin channels inside the macro columns, where the rows take their supply
-from the TopMetal1 straps through their rail vias and the channel's signals
-need the Metal5 tracks at its mouth, and vertical
+macros' vertical Metal4 supply pins (VDD!, VDDARRAY!, VSS!), and vertical
 TopMetal1 straps 6 um wide, alternating VSS and VDD every 30 um (a 60 um
 pitch for each net). The TopMetal1 straps are the block's supply pins. TopMetal2 is left to the chip
 and the block draws nothing on it. Rails join the grid under the TopMetal1
@@ -206,6 +209,18 @@ SPEF and a copy for each corner with the corner's capacitance unit
 sign-off's SPEFs below the date line, so the repair on the routed database
 sees the parasitics that sign-off times. Before, the stage repaired on the
 nominal extraction to -0.459 ns, and sign-off read -0.884 ns.
+
+The routed database is repaired in two ECO rounds, each on its own
+extraction. A round repairs slew, capacitance, setup and hold, legalizes
+only new, resized and moved cells, and reroutes only the nets whose pins
+changed. The rerouted nets come back with detours of their own, which the
+second round repairs. Before its repair, the second round turns each hold
+cell on a failing setup path into a plain buffer. In run r4 all 17 failing
+endpoints ran through one 0.65 ns hold cell that hold repair at global route
+had placed at the reorder queue's head register, ahead of its whole
+fan-out, while the worst hold slack through it on the extracted database
+was +0.73 ns at the fast corner. Hold repair then puts delay back only where
+a hold check needs it.
 
 6 RTL freeze
 ============
