@@ -212,13 +212,17 @@ frequent, and the scoreboard checks every subpixel of every group.
 3.1 Mutants that no port shows
 ------------------------------
 
-Three mutants of the sign-off draw survive every run. The reasoning below
-finds no port behaviour that they change at the clock frequencies of the
-interface specification (Section 2.1), and a side-by-side simulation of the
-design and each mutant over all eleven runs found no port that differed on
-any clock edge. This is an argument, not a proof: sign-off's own proof
-reports the third mutant as not equivalent, in a model that leaves the clock
-ratio and the minimum reset lengths free.
+Three mutants of the sign-off draw survive every run. Within the clock
+periods and reset rules of the interface specification (Sections 2.1 to 2.3)
+none of them changes a port, so no test at the ports can catch them. A
+side-by-side simulation of the design and each mutant over all eleven runs
+gave equal values on every output at every edge of both clocks after the
+first reset. This is an argument, not a proof. Sign-off's own analysis, in a
+model that leaves the clock ratio and the reset lengths free, finds a
+difference for the mutant of pxm_cdc_handshake.sv:122 and does not decide
+the other two.
+
+The table below gives the reason for each mutant.
 
 .. table:: Mutants without an observable effect
 
@@ -226,25 +230,63 @@ ratio and the minimum reset lengths free.
    Mutant                              Reason
    ==================================  ====================================================================
    pxm_desc_fetch.sv:79, access_macro  The macro number is loaded in every cycle instead of at the start
-   loaded in every cycle               of an access. It only differs when the crossing's payload changes
-                                       during a table read, which takes a fabric reset and a new access.
-                                       The new payload arrives at least 53 ns after the reset falls, and
-                                       the read of the dropped access has selected its data at most 38 ns
-                                       after it. That read is never answered, because the new request
-                                       reaches the core later still.
+   loaded in every cycle               of an access. It is used only where the read data is selected, three
+                                       cycles after the start, so it differs only when the crossing's
+                                       payload changes during a table read. That takes a fabric reset that
+                                       drops the read, and a new access. The new payload arrives at least
+                                       53.3 ns after the reset falls (two fabric cycles of reset, the
+                                       address phase in the first cycle after release and the start cycle).
+                                       The dropped read selects its data at the fifth core_clk edge after
+                                       the reset at the latest, which is 47.2 ns.
    pxm_gather_arbiter.sv:153, read of  Bank 0 reads in every cycle without a write. The extra reads are
-   bank 0 in every cycle               never tagged, so no slot takes their words, and a write still wins
-                                       the bank. The memory test selects its own port before its first
-                                       compare and releases it after its last one.
-   pxm_cdc_handshake.sv:122, response  The response register also loads in the cycles before the core
-   register loaded while the request   completes an access. The last load is still the one that raises
-   is high                             the acknowledge, and HRDATA takes the register only after the
-                                       acknowledge is seen. A later load before that needs a core reset,
-                                       which leaves the register's source unchanged.
+   bank 0 in every cycle               never tagged, so no return register takes their words. The return
+                                       register of a granted read samples the capture register one edge
+                                       after the read's data arrives, before a later read's data can. A
+                                       write still wins the bank, and no read changes a macro. The memory
+                                       test selects its own port before its first compare and releases it
+                                       after its last one.
+   pxm_cdc_handshake.sv:122, response  The response register also loads in the request cycles before the
+   register loaded while the request   core completes a table access. The last load is still the one that
+   is high                             raises the acknowledge, and the request stays low after it until the
+                                       acknowledge falls. Only a core reset clears the acknowledge while
+                                       the request is still high. The register then loads table_rdata,
+                                       which keeps the completed read's data because the access pipeline
+                                       is held in reset, and the fabric side sees the acknowledge and the
+                                       core's running flag fall on the same edge. A register access
+                                       completes in its first request cycle, where the mutant changes
+                                       nothing.
    ==================================  ====================================================================
 
-The first and third rely on the nominal clock ratio. With fabric_clk at
-13.333 ns and core_clk slowed to a period of 16 ns or more, the read sweep
-of test=crossing fails on the design itself, because a read dropped by a
-fabric reset can answer the first access after the release. It passes at
-15 ns.
+In test=crossing the latest data selection of a dropped read came 46.9 ns
+after a fabric reset and the earliest new payload 53.5 ns after one. The
+closest such pair was 10.9 ns apart, against 6.1 ns at the limits above.
+
+The argument for pxm_desc_fetch.sv:79 relies on the clock periods. With a
+core_clk period above 10.67 ns the new payload can reach the fetch unit
+before a dropped read selects its data. That data is then returned only if
+the dropped read completes while the core already sees the new request, and
+this is a failure of the design itself. With fabric_clk at 13.333 ns the read
+sweep of test=crossing passes at core_clk periods of 11 to 15 ns, where the
+mutant gives the same outputs as the design. At 16 ns it fails on the design,
+because a read dropped by a fabric reset answers the next access after the
+release. The argument for pxm_cdc_handshake.sv:122 relies on the minimum
+core reset length, which lets the fabric side see every core reset and drop
+its request before the core leaves reset.
+
+Each mutant breaks an internal property, which the testbench cannot check
+because it sees only the ports. The table below gives the property and the
+number of core_clk edges of test=crossing at which the mutant's register or
+enable differs from the design's.
+
+.. table:: Internal properties broken by the mutants
+
+   =========================  ===============================================================  ===========
+   Mutant                     Property                                                         Edges
+   =========================  ===============================================================  ===========
+   pxm_desc_fetch.sv:79       u_fetch.access_macro changes only at reset or at the edge that   1,395
+                              ends a cycle with access_start
+   pxm_gather_arbiter.sv:153  u_arbiter.bank_men[b] is high only after a cycle with a write    10,966
+                              or a grant on bank b
+   pxm_cdc_handshake.sv:122   u_regs.u_crossing.rdata holds while core_request is high and     117
+                              core_done is low
+   =========================  ===============================================================  ===========
