@@ -4,16 +4,13 @@
 
 # The first round (eco.tcl) repairs the routed database on its extraction,
 # and its rerouted nets come back with detours of their own. In run r4 it
-# left three kinds of misses, each of which this round takes up:
+# left two kinds of misses, both of which this round takes up:
 #   - setup: every failing path (-0.403 ns, 17 endpoints) ran through one
 #     hold cell (sg13g2_dlygate4sd3_1, 0.65 ns) that hold repair at global
 #     route had put at the reorder queue's head register output, ahead of its
-#     whole functional fan-out, for a scan-shift load further down;
-#   - slew and capacitance on rerouted nets (573 pins at the slow corner);
-#   - NW.b1: the SRAM draws a continuous NWell strip along its pin edge,
-#     0.225 um outside its boundary, and four macros had a row whose NWell
-#     faced that strip 0.785 to 0.905 um away (the macro stage clears only
-#     the opposite, unmirrored top edge).
+#     whole fan-out; on the extracted database no hold check through it was
+#     closer than +0.73 ns at the fast corner;
+#   - slew and capacitance on rerouted nets (573 pins at the slow corner).
 # As in the first round, only new, resized and moved cells move, and only
 # nets whose pins changed or moved lose their wires.
 
@@ -74,96 +71,6 @@ foreach inst [$block getInsts] {
 }
 
 # ============================================================================
-# NWell clearance at the SRAM pin edges
-# ============================================================================
-# The SRAM's NWell strip runs along its whole pin edge and reaches 0.225 um
-# past the boundary: below an R0 macro, above an MX one. A standard-cell
-# row's NWell reaches 0.39 um past the row's VDD edge, which is its top in an
-# R0 row and its bottom in an MX row. Where such an edge faces the strip
-# closer than 2 um (the rule is 1.8 um, NW.b1), the row's span along the
-# macro is cut, as the macro stage does at the other edge, and its cells are
-# legalized into the rows beside it.
-set strip_reach 0.225
-set row_nwell_reach 0.39
-set nwell_gap 2.0
-
-# Split a row around the x range from x0 to x1 (dbu), as in macros.tcl
-proc cut_row_span {row x0 x1} {
-    set block   [ord::get_db_block]
-    set site    [$row getSite]
-    set name    [$row getName]
-    set orient  [$row getOrient]
-    set dir     [$row getDirection]
-    set spacing [$row getSpacing]
-    set right   [[$row getBBox] xMax]
-    lassign [$row getOrigin] origin_x origin_y
-    odb::dbRow_destroy $row
-    set left_sites [expr {($x0 - $origin_x) / $spacing}]
-    if {$left_sites > 0} {
-        odb::dbRow_create $block ${name}_w $site $origin_x $origin_y $orient $dir $left_sites $spacing
-    }
-    set start [expr {$origin_x + (($x1 - $origin_x + $spacing - 1) / $spacing) * $spacing}]
-    set right_sites [expr {($right - $start) / $spacing}]
-    if {$right_sites > 0} {
-        odb::dbRow_create $block ${name}_e $site $start $origin_y $orient $dir $right_sites $spacing
-    }
-}
-
-set cut_boxes {}
-foreach inst [sram_instances] {
-    set box [$inst getBBox]
-    set x0 [expr {[$box xMin] - [um $nwell_gap]}]
-    set x1 [expr {[$box xMax] + [um $nwell_gap]}]
-    set pins_down [expr {[$inst getOrient] eq "R0"}]
-    foreach row [$block getRows] {
-        set row_box [$row getBBox]
-        if {[$row_box xMax] <= $x0 || [$row_box xMin] >= $x1} continue
-        set row_up [expr {[$row getOrient] eq "R0"}]
-        if {$pins_down} {
-            # a row below the macro whose NWell is at its top
-            if {!$row_up || [$row_box yMax] > [$box yMin]} continue
-            set gap [expr {([$box yMin] - [um $strip_reach]) - ([$row_box yMax] + [um $row_nwell_reach])}]
-        } else {
-            # a row above the macro whose NWell is at its bottom
-            if {$row_up || [$row_box yMin] < [$box yMax]} continue
-            set gap [expr {([$row_box yMin] - [um $row_nwell_reach]) - ([$box yMax] + [um $strip_reach])}]
-        }
-        if {$gap >= [um $nwell_gap]} continue
-        puts [format "row %s cut along %s's pin edge: NWell %.3f um from the macro's strip" \
-                  [$row getName] [$inst getName] [dbu $gap]]
-        set cx0 [expr {max($x0, [$row_box xMin])}]
-        set cx1 [expr {min($x1, [$row_box xMax])}]
-        lappend cut_boxes [list $cx0 [$row_box yMin] $cx1 [$row_box yMax]]
-        cut_row_span $row $x0 $x1
-    }
-}
-puts "row spans cut at SRAM pin edges: [llength $cut_boxes]"
-
-# Cells on a cut span, and their neighbours within a few rows, are let move:
-# the first must leave, and the second make room for them beside the
-# channel's fixed capture registers.
-set room 12.0
-set evicted {}
-set unlocked [dict create]
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} continue
-    if {[string match sg13g2_fill* [$master getName]]} continue
-    set ibox [$inst getBBox]
-    foreach cut $cut_boxes {
-        lassign $cut cx0 cy0 cx1 cy1
-        if {[$ibox xMax] <= $cx0 || [$ibox xMin] >= $cx1} continue
-        if {[$ibox yMin] < $cy1 && [$ibox yMax] > $cy0} {
-            lappend evicted $inst
-            dict set unlocked [$inst getName] 1
-        } elseif {[$ibox yMax] > $cy0 - [um $room] && [$ibox yMin] < $cy1 + [um $room]} {
-            dict set unlocked [$inst getName] 1
-        }
-    }
-}
-puts "cells on cut spans: [llength $evicted], let move: [dict size $unlocked]"
-
-# ============================================================================
 # Hold cells on failing setup paths
 # ============================================================================
 # They become plain buffers, and hold repair below puts the delay back where
@@ -201,17 +108,15 @@ repair_design -slew_margin 15 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -verbose
 repair_timing -hold  -hold_margin  0.05 -verbose
 
-# Cells that kept their master and place stay where they are, except those
-# let move above; new and resized cells are legalized around them. FIRM
-# capture registers that were resized or evicted are legalized and made
-# FIRM again (eco.tcl).
+# Cells that kept their master and place stay where they are; new and resized
+# cells are legalized around them. FIRM capture registers that were resized
+# are legalized and made FIRM again (eco.tcl).
 set locked {}
 set released {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set status [$inst getPlacementStatus]
-    set kept [expr {[dict exists $cell_before $name] && [dict get $cell_before $name] eq [cell_signature $inst]
-                    && ![dict exists $unlocked $name]}]
+    set kept [expr {[dict exists $cell_before $name] && [dict get $cell_before $name] eq [cell_signature $inst]}]
     if {$status eq "FIRM" && !$kept} {
         $inst setPlacementStatus PLACED
         lappend released $inst
@@ -230,22 +135,6 @@ foreach inst $released {
     $inst setPlacementStatus FIRM
 }
 check_placement -verbose
-
-# No cell may stay on a cut span.
-set left_on_cuts 0
-foreach inst $evicted {
-    set ibox [$inst getBBox]
-    foreach cut $cut_boxes {
-        lassign $cut cx0 cy0 cx1 cy1
-        if {[$ibox xMax] > $cx0 && [$ibox xMin] < $cx1 && [$ibox yMin] < $cy1 && [$ibox yMax] > $cy0} {
-            puts "left on a cut span: [$inst getName]"
-            incr left_on_cuts
-        }
-    }
-}
-if {$left_on_cuts} {
-    error "$left_on_cuts cells left on cut row spans"
-}
 
 # ============================================================================
 # Reroute the changed nets (as in eco.tcl)
@@ -308,8 +197,6 @@ save_stage 5_4_eco.odb
 read_corners [extract_corners $results_dir/5_4_after_eco.spef]
 timing_summary $reports_dir/5_4_timing_after.txt "routed, extracted, after second repair"
 set summary [open $reports_dir/5_4_eco_summary.txt w]
-puts $summary [format "%-26s %8d" "row spans cut" [llength $cut_boxes]]
-puts $summary [format "%-26s %8d" "cells moved off cut spans" [llength $evicted]]
 puts $summary [format "%-26s %8d" "hold cells replaced" [dict size $hold_on_setup]]
 puts $summary [format "%-26s %8d" "nets rerouted" $rerouted]
 puts $summary [format "%-26s %8d" "overflowed gcells" $eco_overflow]
