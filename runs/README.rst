@@ -54,6 +54,8 @@ utilization is standard cells and macros over the core.
    h1     r4 netlist, straps      global route   -2.293 b    -249.1 b   -0.727 b   0         not run    n/a  n/a                    grt_h.rst
    h2     h1 place, repeaters     global route   -0.136      -0.503     +0.014     0         not run    0    1.254 / 48.4%          grt_h.rst
    h2     h2 route database       detail route   -0.435 x    -8.254 x   -0.050 x   0         3          0    1.255 / 48.4%          grt_h.rst
+   e9     r4 ECO database         ECO2, stopped  +0.085 e    n/a        +0.050 e   n/a       not run    n/a  n/a                    eco_r5.rst
+   p11    pin-edge row cut        placed         -0.247      -2.204     -0.052     n/a       not run    n/a  n/a / 46.3%            eco_r5.rst
    =====  ======================  =============  ==========  =========  =========  ========  =========  ===  =====================  ==========================
 
 The DRC column of the detailed route gives the router's markers after its
