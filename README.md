@@ -28,17 +28,18 @@ coverage and mutants pass, and hold passes in every mode and corner.
 The largest open items are setup at the slow corner (-0.403 ns at 17
 endpoints, head select to blend stage 1), 573 slew pins on long nets, 48
 SRAM inputs over their fast-corner slew limit, 5 capture-register outputs
-over 300 fF, and 4 NW.b1 markers at channel edges. In run e3 the worst
-slew and capacitance misses were traced to nets that the router takes
-around a macro column because its channel mouth, with over 300 nets, is
-full; run r4's have not been traced. The setup paths launch from registers
-clocked later than their capture registers (register skew 0.97 ns on the
-routed design). The four NW.b1 markers are logic cells in a channel row next to a macro's pin edge, about 393 um from the macro's origin, where the SRAM also draws NWell. Runs h1 and h2 (`runs/grt_h.rst`, commit 03bd12b) keep the Metal5
-straps off the channels and put repeaters on long clock wires: at global
-route they took the hold misses from 803 endpoints to 11 and the routed
-setup from -0.629 to -0.435 ns before the ECO stage; run h2 was stopped in
-its ECO stage and has no sign-off verdict. The next full pass takes commit
-03bd12b or later.
+over 300 fF, and 4 NW.b1 markers. Every failing setup path of run r4 runs
+through one 0.65 ns hold cell at the head register's output that no hold
+check needs on the routed design (+0.73 ns hold slack through it), and a
+second ECO round (`flow/eco_round2.tcl`, from commit 4cec073) turns such
+cells into plain buffers before it repairs slew, capacitance, setup and hold
+again (`runs/eco_r5.rst`). The NW.b1 markers are the four channel rows whose
+NWell faces the continuous NWell strip that the SRAM draws just outside its
+pin edge; the macro stage cuts those rows from commit 3fe183f on (placed in
+run p11, not routed). Runs h1 and h2 (`runs/grt_h.rst`) put repeaters on
+long clock wires: global route then found 11 hold endpoints instead of 803,
+but the skew on placement estimates rose to 1.3 ns and run h2 did not reach
+sign-off, so the flow keeps run r4's clock trees and grid.
 
 The table below gives each target of the requirements against its measured
 value and the run that produced it.
