@@ -2,15 +2,18 @@
 # eco_round2.tcl : second repair round on the repaired routed database
 # ============================================================================
 
-# The first round (eco.tcl) repairs the routed database on its extraction,
-# and its rerouted nets come back with detours of their own. In run r4 it
-# left two kinds of misses, both of which this round takes up:
-#   - setup: every failing path (-0.403 ns, 17 endpoints) ran through one
-#     hold cell (sg13g2_dlygate4sd3_1, 0.65 ns) that hold repair at global
-#     route had put at the reorder queue's head register output, ahead of its
-#     whole fan-out; on the extracted database no hold check through it was
-#     closer than +0.73 ns at the fast corner;
-#   - slew and capacitance on rerouted nets (573 pins at the slow corner).
+# The first round (eco.tcl) repairs the routed database on its extraction.
+# In run r4 every path that it left failing setup (-0.403 ns, 17 endpoints)
+# ran through one hold cell (sg13g2_dlygate4sd3_1, 0.65 ns) that hold repair
+# at global route had put at the reorder queue's head register output, ahead
+# of its whole fan-out; on the extracted database no hold check through it
+# was closer than +0.73 ns at the fast corner. This round turns such cells
+# into plain buffers and repairs setup and hold. It leaves slew and
+# capacitance to the first round: with them repaired here as well, 326 nets
+# were rerouted, and the detailed route at the east mouth of the channel
+# between descriptor macro 0 and the row-table macro had not converged after
+# two and a half hours (run r5).
+#
 # As in the first round, only new, resized and moved cells move, and only
 # nets whose pins changed or moved lose their wires.
 
@@ -104,7 +107,6 @@ remove_fillers
 global_route -start_incremental
 
 stamp_time "repair"
-repair_design -slew_margin 15 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -verbose
 repair_timing -hold  -hold_margin  0.05 -verbose
 
