@@ -92,12 +92,13 @@ The SRAM also draws a continuous NWell strip along its pin edge, 0.225 um
 outside its boundary. Below ring banks 4 and 6 and above descriptor macros 0
 and 2 the channel row nearest the pins is an N row whose NWell faces that
 strip 0.905 um (ring) or 0.785 um (descriptor) away, under the 1.8 um of
-NW.b1 (four markers, run r4). The macro stage cuts a row span that faces the
-strip closer than 2 um, so the capture registers go to the next row. Cut on
-the routed database instead, the four spans moved 1,115 cells, and the
-incremental global route of their nets did not end (run e9). Placed with the
-cut, the level reads -0.247 ns at the slow corner against -0.353 ns without
-it (run p11).
+NW.b1 (four markers, run r4). Cut on the routed database, the four spans
+moved 1,115 cells, and the incremental global route of their nets did not
+end (run e9). In the macro stage, a cut of every row span that faces the
+strip closer than 2 um sends the capture registers to the next row; placed
+so, the level read -0.247 ns at the slow corner against -0.353 ns without it
+(run p11, commit 3fe183f). That cut is not in the flow of the run of record
+and returns with the next full pass.
 
 1.3 Pins
 --------
