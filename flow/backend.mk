@@ -62,8 +62,10 @@ $(OBJECTS)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
 	                $(PLATFORM_DIR)/lef/$(SRAM_NAME).lef \
 	    --map-files $(PLATFORM_DIR)/sg13g2.map
 
+# The DEF's rule has no recipe, so make does not see it change when the final
+# database is rebuilt over an old GDS: the GDS names the database too.
 # The SRAM's GDS holds empty bit-cell placeholders, which the merge may keep.
-$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def $(OBJECTS)/klayout.lyt
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(OBJECTS)/klayout.lyt
 	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
 	klayout -zz -rd design_name=pxm -rd in_def=$(RESULTS)/6_final.def \
 	    -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/$(SRAM_NAME).gds" \
