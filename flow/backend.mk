@@ -19,20 +19,22 @@ $(eval $(call stamp,grt,$(RESULTS)/4_cts.odb flow/global_route.tcl $(REPORT_TCL)
 $(eval $(call stamp,drt,$(RESULTS)/5_1_grt.odb flow/detail_route.tcl $(FLOW_COMMON)))
 $(eval $(call stamp,eco,$(RESULTS)/5_2_route.odb flow/eco.tcl flow/extract.tcl $(REPORT_TCL) $(FLOW_COMMON)))
 $(eval $(call stamp,eco2,$(RESULTS)/5_3_eco.odb flow/eco_round2.tcl flow/extract.tcl $(REPORT_TCL) $(FLOW_COMMON)))
-$(eval $(call stamp,final,$(RESULTS)/5_4_eco.odb flow/finish.tcl $(REPORT_TCL) $(FLOW_COMMON)))
+$(eval $(call stamp,eco3,$(RESULTS)/5_4_eco.odb flow/eco_round3.tcl flow/extract.tcl $(REPORT_TCL) $(FLOW_COMMON)))
+$(eval $(call stamp,final,$(RESULTS)/5_5_eco.odb flow/finish.tcl $(REPORT_TCL) $(FLOW_COMMON)))
 
 # ============================================================================
 # Clock trees and routing
 # ============================================================================
 cts:   $(RESULTS)/4_cts.odb
 route: $(RESULTS)/5_2_route.odb
-eco:   $(RESULTS)/5_4_eco.odb
+eco:   $(RESULTS)/5_5_eco.odb
 
 $(eval $(call stage,4_cts.odb,flow/cts.tcl,cts))
 $(eval $(call stage,5_1_grt.odb,flow/global_route.tcl,grt))
 $(eval $(call stage,5_2_route.odb,flow/detail_route.tcl,drt))
 $(eval $(call stage,5_3_eco.odb,flow/eco.tcl,eco))
 $(eval $(call stage,5_4_eco.odb,flow/eco_round2.tcl,eco2))
+$(eval $(call stage,5_5_eco.odb,flow/eco_round3.tcl,eco3))
 
 # ============================================================================
 # Final database, reports and picture

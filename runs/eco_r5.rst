@@ -1,10 +1,10 @@
 .. ============================================================================
-.. eco_r5.rst : second ECO round, runs e9, r5 and p11
+.. eco_r5.rst : second and third ECO rounds, runs e9, r5, r6, e10 and p11
 .. ============================================================================
 
-==========================================
-Runs e9, r5 and p11: the second ECO round
-==========================================
+=====================================================
+Runs e9, r5, r6, e10 and p11: ECO rounds on run r4
+=====================================================
 
 Run r4 left setup at -0.403 ns (17 endpoints), 573 slew pins at the slow
 corner and four NW.b1 markers. Its final database, timed on its own
@@ -21,9 +21,9 @@ The flow gained a second ECO round (``flow/eco_round2.tcl``) on the first
 round's database. It extracts as sign-off does, turns each hold cell on a
 path with less than 0.1 ns of setup slack into an sg13g2_buf_2, repairs
 slew, capacitance, setup and hold, legalizes only new, resized and moved
-cells, and reroutes only the nets whose pins changed. Runs e9 and r5 ran it
-at eight and six threads in copies of run r4's build folder, whose stages up
-to the first ECO round were taken over by their content stamps.
+cells, and reroutes only the nets whose pins changed. Runs e9, r5 and r6 ran
+it in copies of run r4's build folder, whose stages up to the first ECO
+round were taken over by their content stamps.
 
 1 Run e9: row cut on the routed database
 ========================================
@@ -53,21 +53,57 @@ stage instead (run p11).
 2 Run r5: second round without the cut
 ======================================
 
-Run r5 is ``make signoff`` of commit 4cec073 at six threads, in a copy of
-run r4's build folder: make reran only the second ECO round, fill, the
-views, the GDS and sign-off. Its repair found 297 slew misses (50 buffers,
-57 resized cells), repaired setup to +0.085 ns on estimated wires and
-inserted 2 hold cells. 326 nets were rerouted; the incremental global route
-ended in 8 seconds with no overflow.
+Run r5 ran the round of commit 4cec073 at six threads. Its repair found 297
+slew misses (50 buffers, 57 resized cells), repaired setup to +0.085 ns on
+estimated wires and inserted 2 hold cells. 326 nets were rerouted, and the
+incremental global route ended in 8 seconds with no overflow.
 
-The detailed route of those nets started at 6,978 markers and came down
-slowly (433 after eight iterations), nearly all of them Metal2 shorts and
-spacing at the east mouth of the channel between descriptor macro 0 and the
-row table macro (x 800 to 830 um, y 560 to 600 um). There the first round
-had placed 13 buffers in front of the row table macro's A_DIN pins and 5
-sg13g2_buf_8 beside them.
+The detailed route of those nets took 115 minutes and ended with 5 markers
+(from 6,978 after its first iteration), all Metal2 to Metal4 shorts and
+spacing against VSS and VDD just above descriptor macro 0, at the east
+mouth of the channel between it and the row-table macro (x 817 to 848 um,
+y 548 to 556 um). The first round had put 13 buffers in front of the
+row-table macro's A_DIN pins there. The first antenna pass (13 nets, 28
+diodes) still had 15 markers after 70 minutes, and the run was stopped.
 
-3 Run p11: pin-edge row cut in the macro stage
+3 Run r6: second round for setup and hold
+=========================================
+
+Run r6 is ``make signoff`` of commit c0d79b1 at eight threads,
+whose second round repairs setup and hold only. Its figures below are the
+stage's own, on its extraction.
+
+.. table:: Second round of run r6
+
+   ==============================  ==================================
+   Figure                          Value
+   ==============================  ==================================
+   hold cells replaced             1 (hold24192)
+   setup before repair             -0.403 ns, 17 endpoints
+   setup after repair (estimate)   +0.011 ns (2 cells resized)
+   hold cells inserted             2
+   nets rerouted                   12 (global route under 1 s)
+   detailed route                  11 minutes, 80 markers to 0
+   antenna faults                  0
+   setup after reroute             -0.093 ns, 1 endpoint
+   hold after reroute, fast        +0.050 ns
+   slew, capacitance pins          573, 6 (as before)
+   ==============================  ==================================
+
+The endpoint left is u_blend.s1_b_q[18], now from u_queue.head_q[11]
+through the head select's buffer tree, an a21oi_2 driving 137 fF (0.94 ns)
+and an and2_2 (0.58 ns). Its estimate was 0.10 ns better than its route.
+
+4 Run e10: a third round
+========================
+
+Run e10 repaired setup and hold once more on run r6's extraction, with
+the same 0.1 ns margin (``flow/eco_round3.tcl``). Three pin swaps read
++0.131 ns on the estimates of their nets; after the reroute of 8 nets (11
+minutes, no marker) the endpoint read -0.077 ns. The swing came from the
+estimates of the changed nets, not from the repair.
+
+5 Run p11: pin-edge row cut in the macro stage
 ==============================================
 
 Run p11 is ``make ci-flow early`` of commit 3fe183f from an empty build
