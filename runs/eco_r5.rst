@@ -103,7 +103,31 @@ the same 0.1 ns margin (``flow/eco_round3.tcl``). Three pin swaps read
 minutes, no marker) the endpoint read -0.077 ns. The swing came from the
 estimates of the changed nets, not from the repair.
 
-5 Run p11: pin-edge row cut in the macro stage
+5 Run r7: third round to a 0.3 ns margin
+========================================
+
+Run r7 is ``make signoff`` of commit e79842c at six threads, in a copy of
+run r6's build folder: make reran the third round, fill, the views, the GDS
+and sign-off. The third round repairs setup to a 0.3 ns margin.
+
+.. table:: Third round of run r7
+
+   ==============================  ==================================
+   Figure                          Value
+   ==============================  ==================================
+   setup before repair             -0.093 ns, 1 endpoint
+   setup after repair (estimate)   +0.299 ns (4 cells resized,
+                                   1 buffer, 11 pin swaps)
+   hold cells inserted             1
+   nets rerouted                   32 (global route under 1 s)
+   detailed route                  12 minutes, 0 markers
+   antenna faults                  0
+   setup after reroute             +0.171 ns, slow corner
+   hold after reroute, fast        +0.050 ns
+   slew, capacitance pins          573, 5 (as before)
+   ==============================  ==================================
+
+6 Run p11: pin-edge row cut in the macro stage
 ==============================================
 
 Run p11 is ``make ci-flow early`` of commit 3fe183f from an empty build
