@@ -14,32 +14,36 @@ written over AHB-Lite, describe the mapping. The block is one flat level,
 
 The block is **not signed off**. The RTL is frozen at commit 2794177
 (`doc/plan.rst`, Section 6). `make signoff` builds the level from RTL
-through clock trees, global and detailed route, an ECO stage that repairs
+through clock trees, global and detailed route, three ECO rounds that repair
 on sign-off's parasitics, fill and GDS, then runs every `signoff` check and
-the project's own checks. The run of record is run r4 (`runs/full_r4.rst`),
-the first `make signoff` from an empty build folder, equal to commit
-74d962a: SIGNOFF FAIL with 26 checks passed; failed: clocks and electrical;
-open (in `signoff/pending`): drc, slack and record. The clocks check failed
-only on a pending row whose miss is gone, as did the port-buffer row of
-electrical; both rows are removed at this commit. LVS, routing, antenna,
-static IR drop, power, equivalence, crossings, gate-level simulation, bench,
-coverage and mutants pass, and hold passes in every mode and corner.
+the project's own checks.
 
-The largest open items are setup at the slow corner (-0.403 ns at 17
-endpoints, head select to blend stage 1), 573 slew pins on long nets, 48
-SRAM inputs over their fast-corner slew limit, 5 capture-register outputs
-over 300 fF, and 4 NW.b1 markers. Every failing setup path of run r4 runs
-through one 0.65 ns hold cell at the head register's output that no hold
-check needs on the routed design (+0.73 ns hold slack through it), and a
-second ECO round (`flow/eco_round2.tcl`, from commit 4cec073) turns such
-cells into plain buffers before it repairs slew, capacitance, setup and hold
-again (`runs/eco_r5.rst`). The NW.b1 markers are the four channel rows whose
-NWell faces the continuous NWell strip that the SRAM draws just outside its
-pin edge; the macro stage cuts those rows from commit 3fe183f on (placed in
-run p11, not routed). Runs h1 and h2 (`runs/grt_h.rst`) put repeaters on
-long clock wires: global route then found 11 hold endpoints instead of 803,
-but the skew on placement estimates rose to 1.3 ns and run h2 did not reach
-sign-off, so the flow keeps run r4's clock trees and grid.
+The run of record is run r6 (`runs/eco_r5.rst`): `make signoff` of commit
+c0d79b1, in a copy of the build folder of run r4 (`runs/full_r4.rst`, the
+first `make signoff` from an empty folder), whose stages up to the first ECO
+round it took over by their content stamps; it ran the second ECO round,
+fill, GDS and sign-off. Verdict: **SIGNOFF OPEN**, 27 checks passed, open
+(every miss on `signoff/pending`): drc, slack and electrical; the record
+was written to `runs/signoff.csv`. LVS, routing, antenna, static IR drop,
+power, equivalence, crossings, gate-level simulation, bench, coverage and
+mutants pass, and hold passes in every mode and corner (+0.050 ns worst).
+
+Run r6's open items are setup at the slow corner (-0.093 ns at one
+endpoint, head select to blend stage 1, from -0.403 ns at 17 in run r4),
+573 slew pins on long nets at the slow corner, 48 SRAM inputs over their
+fast-corner slew limit, 5 capture-register outputs over 300 fF, and 4 NW.b1
+markers. The second round removed the cause of most of the setup miss: one
+0.65 ns hold cell at the head register's output that no hold check needed
+on the routed design. Commit e79842c adds a third round to a 0.3 ns setup
+margin, which reads +0.171 ns on its own extraction (run r7); its sign-off
+is running at this commit, and its setup row has left the pending list. The
+NW.b1 markers are the four channel rows whose NWell faces the continuous
+NWell strip that the SRAM draws just outside its pin edge. A macro-stage cut
+of those rows was placed (run p11, commit 3fe183f) but is not in the flow of
+the run of record. The slew and capacitance misses are nets that the router
+takes around the macro columns at full channel mouths; repairing them in the
+second round as well (run r5) rerouted 326 nets, and the router did not
+converge at the mouth of the descriptor channel.
 
 The table below gives each target of the requirements against its measured
 value and the run that produced it.
@@ -48,22 +52,22 @@ value and the run that produced it.
 |---|---|---|---|
 | Sustained rate, reference layout | >= 3.0 subpixels/cycle | 3.745 (bench, rows 24 to 71); 3.671 (model, all rows) | `signoff` bench and goals, run r4 |
 | Uncontended read to reorder slot | <= 5 cycles | 5, asserted in RTL on every grant | bench, RTL 2794177 |
-| Coverage, mutants | 90% lines and branches; 85% and 70% | 99.3% lines, 98.3% branches (run e3); mutants pass with the same three survivors (`doc/verification.rst` 3.1) | `signoff`, runs e3 and r4 |
+| Coverage, mutants | 90% lines and branches; 85% and 70% | 99.3% lines, 98.3% branches; mutants 96.7% and 90.0%, three survivors argued equivalent (`doc/verification.rst` 3.1) | `signoff`, run r6 |
 | Cell count (synthesis, no ABC buffers) | about 31,000 | 36,093 at REORDER_DEPTH 12 | `make synth`, run p10 |
-| Setup, core_clk 9.434 ns, slow, 5% OCV | WNS >= 0 | -0.403 ns, 17 endpoints (sign-off); -0.629 ns on the routed database before the ECO stage | `signoff` and flow, run r4 |
-| Hold, every mode and corner | >= 0 | +0.048 ns worst (fast) | `signoff`, run r4 |
+| Setup, core_clk 9.434 ns, slow, 5% OCV | WNS >= 0 | -0.093 ns, 1 endpoint (sign-off, run r6); +0.171 ns after the third ECO round on its own extraction (run r7, sign-off running) | `signoff`, run r6; flow, run r7 |
+| Hold, every mode and corner | >= 0 | +0.050 ns worst (fast) | `signoff`, run r6 |
 | Macro clock lead over the registers | about 0.5 ns | 0.37 to 0.94 ns slow (mean 0.64), final database | clock report, run r4 |
-| Register clock skew, core_clk | as low as practical | 0.974 ns slow, final database (sign-off parasitics); 1.85 ns on global-route parasitics | clock reports, run r4 |
-| Router markers, antennas | 0, 0 | 0 and 0 after detailed route and after the ECO stage | run r4 |
-| DRC (kit deck) | 0 | 4 NW.b1 markers (132 in runs r3 to e3) | `signoff`, run r4 |
-| LVS | clean | pass | `signoff`, run r4 |
-| Max transition | 1.2 ns base | 573 pins over at the slow corner; 48 SRAM inputs over 0.38 ns at the fast corner | `signoff`, run r4 |
-| Clock slew | 150 ps (typical) | pass | `signoff`, run r4 |
-| Static IR drop | <= 3% a rail | pass | `signoff`, run r4 |
-| Power, workload | reported | 59.8 mW (typical) | `signoff`, run r4 |
-| Hold buffers | < 6% of cell area (base) | 2.22% | own check, run r4 |
-| Utilization, routed | 50% +/- 2 points | 48.48% | own check, run r4 |
-| Scan chains, reset X, TopMetal2 | pass | pass, pass, pass | own checks, run r4 |
+| Register clock skew, core_clk | as low as practical | 0.974 ns slow (sign-off, run r6); 1.85 ns on global-route parasitics (run r4) | `signoff` and clock reports |
+| Router markers, antennas | 0, 0 | 0 and 0 after each ECO round | `signoff` routing and antenna, run r6 |
+| DRC (kit deck) | 0 | 4 NW.b1 markers (132 in runs r3 to e3) | `signoff`, run r6 |
+| LVS | clean | pass | `signoff`, run r6 |
+| Max transition | 1.2 ns base | 573 pins over at the slow corner; 48 SRAM inputs over 0.38 ns at the fast corner | `signoff`, run r6 |
+| Clock slew | 150 ps (typical) | pass | `signoff`, run r6 |
+| Static IR drop | <= 3% a rail | 0.06% (pass) | `signoff`, run r6 |
+| Power, workload | reported | 59.8 mW (typical) | `signoff`, run r6 |
+| Hold buffers | < 6% of cell area (base) | 2.22% | own check, run r6 |
+| Utilization, routed | 50% +/- 2 points | 48.48% | own check, run r6 |
+| Scan chains, reset X, TopMetal2 | pass | pass, pass, pass | own checks, run r6 |
 | Outline | 1.5 times as tall as wide | 2,510 x 3,765 um now; 2,460 x 3,690 um at 50% from the routed areas | `doc/plan.rst`, Section 1.1.1 |
 | Production ECO | hold 60 ps, slew 0.8 ns, within allowance | not started | open |
 
