@@ -57,9 +57,9 @@ utilization is standard cells and macros over the core.
    e9     r4 ECO database         ECO2, stopped  +0.085 e    n/a        +0.050 e   n/a       not run    n/a  n/a                    eco_r5.rst
    p11    pin-edge row cut        placed         -0.247      -2.204     -0.052     n/a       not run    n/a  n/a / 46.3%            eco_r5.rst
    r5     r4 ECO database         ECO2, stopped  +0.085 e    n/a        +0.050 e   0         5 / 15     13   n/a                    eco_r5.rst
-   r6     r4 ECO database         ECO2           -0.093 x    -0.093 x   +0.050 x   0         0          0    1.260 / 48.5%          eco_r5.rst
+   r6     r4 ECO database         ECO2 sign-off  -0.093 s    -0.093 s   +0.050 s   0         0 / 4      0    1.260 / 48.5%          eco_r5.rst
    e10    r6 ECO2 database        ECO3           -0.077 x    -0.077 x   +0.050 x   0         0          0    1.260 / 48.5%          eco_r5.rst
-   r7     r6 ECO2 database        ECO3           +0.171 x    0.000 x    +0.050 x   0         0          0    1.260 / 48.5%          eco_r5.rst
+   r7     r6 ECO2 database        ECO3 sign-off  +0.171 s    0.000 s    +0.050 s   0         0 / 4      0    1.260 / 48.5%          eco_r5.rst
    =====  ======================  =============  ==========  =========  =========  ========  =========  ===  =====================  ==========================
 
 The DRC column of the detailed route gives the router's markers after its
@@ -71,8 +71,8 @@ gives the router's markers and the kit deck's markers.
 From run e5a on, a figure marked e is the ECO stage's own timing on
 sign-off's parasitics after its repair (for e5a, where its setup repair
 stopped), x the same before its repair, and b the global-route figure before
-the stage's repair. For runs r6, e10 and r7, x is the ECO round's own timing
-on its extraction after its reroute. For run r5 the DRC column gives the
+the stage's repair. For run e10, x is the ECO round's own timing on its
+extraction after its reroute. For run r5 the DRC column gives the
 router's markers after its first route and in its first antenna pass when
 it was stopped, and Ant the nets of that pass. For runs e6 and e7 the Ant column gives the nets that the
 first antenna pass found.

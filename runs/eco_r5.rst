@@ -127,6 +127,30 @@ and sign-off. The third round repairs setup to a 0.3 ns margin.
    slew, capacitance pins          573, 5 (as before)
    ==============================  ==================================
 
+Sign-off (``runs/signoff_r7.txt``) returned SIGNOFF OPEN: 28 checks pass,
+and drc (4 NW.b1) and electrical (slew and capacitance, as in run r4) are
+open on the pending list. Setup passes in every mode and corner, +0.171 ns
+worst (func, slow, u_queue.head_q[11] to u_blend.s1_b_q[18]), equal to the
+round's own figure; hold is +0.050 ns worst (fast). Run r6's sign-off had
+read -0.093 ns at one endpoint, also equal to its round's figure.
+
+.. table:: Sign-off of runs r4, r6 and r7
+
+   ==============================  ===========  ===========  ===========
+   Figure                          r4           r6           r7
+   ==============================  ===========  ===========  ===========
+   verdict                         FAIL         OPEN         OPEN
+   checks passed                   26           27           28
+   setup WNS, slow (ns)            -0.403       -0.093       +0.171
+   failing setup endpoints         17           1            0
+   hold WNS, fast (ns)             +0.048       +0.050       +0.050
+   slew pins, slow                 573          573          573
+   capacitance pins, slow          5            5            5
+   NW.b1 markers                   4            4            4
+   cell area (mm2)                 1.2598       1.2598       1.2599
+   power, workload (mW)            59.76        59.75        59.76
+   ==============================  ===========  ===========  ===========
+
 6 Run p11: pin-edge row cut in the macro stage
 ==============================================
 

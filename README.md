@@ -8,7 +8,7 @@ cut-out, four subpixels a beat. A row table and up to 3,072 run descriptors,
 written over AHB-Lite, describe the mapping. The block is one flat level,
 `pxm`, in IHP SG13G2 at 106 MHz, with twelve 1024x64 single-port SRAMs.
 
-<img src="runs/pxm_routed_r4.png" width="240" alt="routed pxm, run r4: SRAM columns at the west and east edges, logic in the spine and north band">
+<img src="runs/pxm_routed_r7.png" width="240" alt="routed pxm, run r7: SRAM columns at the west and east edges, logic in the spine and north band">
 
 ## Status
 
@@ -18,56 +18,55 @@ through clock trees, global and detailed route, three ECO rounds that repair
 on sign-off's parasitics, fill and GDS, then runs every `signoff` check and
 the project's own checks.
 
-The run of record is run r6 (`runs/eco_r5.rst`): `make signoff` of commit
-c0d79b1, in a copy of the build folder of run r4 (`runs/full_r4.rst`, the
-first `make signoff` from an empty folder), whose stages up to the first ECO
-round it took over by their content stamps; it ran the second ECO round,
-fill, GDS and sign-off. Verdict: **SIGNOFF OPEN**, 27 checks passed, open
-(every miss on `signoff/pending`): drc, slack and electrical; the record
-was written to `runs/signoff.csv`. LVS, routing, antenna, static IR drop,
-power, equivalence, crossings, gate-level simulation, bench, coverage and
-mutants pass, and hold passes in every mode and corner (+0.050 ns worst).
+The run of record is run r7 (`runs/eco_r5.rst`): `make signoff` of commit
+e79842c, in a copy of the build folder of run r6, which in turn began as a
+copy of run r4's (`runs/full_r4.rst`, the first `make signoff` from an empty
+folder). Every stage up to the first ECO round is run r4's, taken over by
+its content stamp; run r6 added the second ECO round and run r7 the third,
+fill, GDS and sign-off. Verdict: **SIGNOFF OPEN**, 28 checks passed, open
+(every miss on `signoff/pending`): drc and electrical; the record was
+written to `runs/signoff.csv`. Setup passes at every corner and mode
+(+0.171 ns worst at the slow corner), and hold passes everywhere (+0.050 ns
+worst). LVS, routing, antenna, static IR drop, power, equivalence,
+crossings, gate-level simulation, bench, coverage and mutants pass.
 
-Run r6's open items are setup at the slow corner (-0.093 ns at one
-endpoint, head select to blend stage 1, from -0.403 ns at 17 in run r4),
-573 slew pins on long nets at the slow corner, 48 SRAM inputs over their
-fast-corner slew limit, 5 capture-register outputs over 300 fF, and 4 NW.b1
-markers. The second round removed the cause of most of the setup miss: one
-0.65 ns hold cell at the head register's output that no hold check needed
-on the routed design. Commit e79842c adds a third round to a 0.3 ns setup
-margin, which reads +0.171 ns on its own extraction (run r7); its sign-off
-is running at this commit, and its setup row has left the pending list. The
-NW.b1 markers are the four channel rows whose NWell faces the continuous
-NWell strip that the SRAM draws just outside its pin edge. A macro-stage cut
-of those rows was placed (run p11, commit 3fe183f) but is not in the flow of
-the run of record. The slew and capacitance misses are nets that the router
-takes around the macro columns at full channel mouths; repairing them in the
-second round as well (run r5) rerouted 326 nets, and the router did not
-converge at the mouth of the descriptor channel.
+The open items are 573 slew pins on long nets at the slow corner, 48 SRAM
+inputs over their fast-corner slew limit, 5 capture-register outputs over
+300 fF, and 4 NW.b1 markers. The slew and capacitance misses are nets that
+the router takes around the macro columns at full channel mouths;
+repairing them in the second ECO round (run r5) rerouted 326 nets, and the
+router did not converge at the mouth of the descriptor channel. The NW.b1
+markers are the four channel rows whose NWell faces the continuous NWell
+strip that the SRAM draws just outside its pin edge. A macro-stage cut of
+those rows was placed (run p11, commit 3fe183f) but is not in the flow of
+the run of record, since it needs a full pass. Setup closed once the second
+ECO round replaced a 0.65 ns hold cell at the head register's output, which
+no hold check needed on the routed design, and the third repaired the last
+endpoint to a 0.3 ns margin (run r6 read -0.093 ns at one endpoint).
 
 The table below gives each target of the requirements against its measured
 value and the run that produced it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Sustained rate, reference layout | >= 3.0 subpixels/cycle | 3.745 (bench, rows 24 to 71); 3.671 (model, all rows) | `signoff` bench and goals, run r4 |
+| Sustained rate, reference layout | >= 3.0 subpixels/cycle | 3.745 (bench, rows 24 to 71); 3.671 (model, all rows) | `signoff` bench and goals, run r7 |
 | Uncontended read to reorder slot | <= 5 cycles | 5, asserted in RTL on every grant | bench, RTL 2794177 |
-| Coverage, mutants | 90% lines and branches; 85% and 70% | 99.3% lines, 98.3% branches; mutants 96.7% and 90.0%, three survivors argued equivalent (`doc/verification.rst` 3.1) | `signoff`, run r6 |
+| Coverage, mutants | 90% lines and branches; 85% and 70% | 99.3% lines, 98.3% branches; mutants 96.7% and 90.0%, three survivors argued equivalent (`doc/verification.rst` 3.1) | `signoff`, run r7 |
 | Cell count (synthesis, no ABC buffers) | about 31,000 | 36,093 at REORDER_DEPTH 12 | `make synth`, run p10 |
-| Setup, core_clk 9.434 ns, slow, 5% OCV | WNS >= 0 | -0.093 ns, 1 endpoint (sign-off, run r6); +0.171 ns after the third ECO round on its own extraction (run r7, sign-off running) | `signoff`, run r6; flow, run r7 |
-| Hold, every mode and corner | >= 0 | +0.050 ns worst (fast) | `signoff`, run r6 |
+| Setup, core_clk 9.434 ns, slow, 5% OCV | WNS >= 0 | +0.171 ns (head select to blend stage 1); -0.093 ns in run r6, -0.403 ns in run r4 | `signoff`, run r7 |
+| Hold, every mode and corner | >= 0 | +0.050 ns worst (fast) | `signoff`, run r7 |
 | Macro clock lead over the registers | about 0.5 ns | 0.37 to 0.94 ns slow (mean 0.64), final database | clock report, run r4 |
-| Register clock skew, core_clk | as low as practical | 0.974 ns slow (sign-off, run r6); 1.85 ns on global-route parasitics (run r4) | `signoff` and clock reports |
-| Router markers, antennas | 0, 0 | 0 and 0 after each ECO round | `signoff` routing and antenna, run r6 |
-| DRC (kit deck) | 0 | 4 NW.b1 markers (132 in runs r3 to e3) | `signoff`, run r6 |
-| LVS | clean | pass | `signoff`, run r6 |
-| Max transition | 1.2 ns base | 573 pins over at the slow corner; 48 SRAM inputs over 0.38 ns at the fast corner | `signoff`, run r6 |
-| Clock slew | 150 ps (typical) | pass | `signoff`, run r6 |
-| Static IR drop | <= 3% a rail | 0.06% (pass) | `signoff`, run r6 |
-| Power, workload | reported | 59.8 mW (typical) | `signoff`, run r6 |
-| Hold buffers | < 6% of cell area (base) | 2.22% | own check, run r6 |
-| Utilization, routed | 50% +/- 2 points | 48.48% | own check, run r6 |
-| Scan chains, reset X, TopMetal2 | pass | pass, pass, pass | own checks, run r6 |
+| Register clock skew, core_clk | as low as practical | 0.974 ns slow (sign-off, run r7); 1.85 ns on global-route parasitics (run r4) | `signoff` and clock reports |
+| Router markers, antennas | 0, 0 | 0 and 0 after each ECO round; strict antenna deck on the GDS: see `runs/eco_r5.rst` | `signoff` routing and antenna, run r7 |
+| DRC (kit deck) | 0 | 4 NW.b1 markers (132 in runs r3 to e3) | `signoff`, run r7 |
+| LVS | clean | pass | `signoff`, run r7 |
+| Max transition | 1.2 ns base | 573 pins over at the slow corner; 48 SRAM inputs over 0.38 ns at the fast corner | `signoff`, run r7 |
+| Clock slew | 150 ps (typical) | pass | `signoff`, run r7 |
+| Static IR drop | <= 3% a rail | 0.06% (pass) | `signoff`, run r7 |
+| Power, workload | reported | 59.8 mW (typical) | `signoff`, run r7 |
+| Hold buffers | < 6% of cell area (base) | 2.23% | own check, run r7 |
+| Utilization, routed | 50% +/- 2 points | 48.48% | own check, run r7 |
+| Scan chains, reset X, TopMetal2 | pass | pass, pass, pass | own checks, run r7 |
 | Outline | 1.5 times as tall as wide | 2,510 x 3,765 um now; 2,460 x 3,690 um at 50% from the routed areas | `doc/plan.rst`, Section 1.1.1 |
 | Production ECO | hold 60 ps, slew 0.8 ns, within allowance | not started | open |
 
