@@ -23,3 +23,5 @@ for name, check in report["checks"].items():
 PY
 echo
 grep "^[a-z_0-9]*: \(PASS\|FAIL\)" "$log" || { echo "no own-check lines in $log" >&2; exit 1; }
+echo
+sed -n '/^== clock-slew/,/^clock_slew:/p' "$log" | grep . || { echo "no clock-slew report in $log" >&2; exit 1; }
