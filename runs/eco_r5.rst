@@ -151,6 +151,14 @@ read -0.093 ns at one endpoint, also equal to its round's figure.
    power, workload (mW)            59.76        59.75        59.76
    ==============================  ===========  ===========  ===========
 
+The kit's antenna deck, made stricter as ``signoff help closing`` gives it
+(a driver joined only by a higher metal no longer counts as a diode), was run
+by hand on the GDS of runs r4 and r7 at four threads, in about 27 minutes
+each; it is not part of ``make signoff``. Both show the same three gates
+over the ratio of 200: 200.2 at (1,276, 2,620) um, 204.7 at (660, 2,238) um
+and 209.0 at (683, 1,330) um, each reported on Metal3 to TopMetal2 as a
+cumulative ratio. All three are under the 220 that may stand.
+
 6 Run p11: pin-edge row cut in the macro stage
 ==============================================
 

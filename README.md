@@ -57,7 +57,7 @@ value and the run that produced it.
 | Hold, every mode and corner | >= 0 | +0.050 ns worst (fast) | `signoff`, run r7 |
 | Macro clock lead over the registers | about 0.5 ns | 0.37 to 0.94 ns slow (mean 0.64), final database | clock report, run r4 |
 | Register clock skew, core_clk | as low as practical | 0.974 ns slow (sign-off, run r7); 1.85 ns on global-route parasitics (run r4) | `signoff` and clock reports |
-| Router markers, antennas | 0, 0 | 0 and 0 after each ECO round; strict antenna deck on the GDS: see `runs/eco_r5.rst` | `signoff` routing and antenna, run r7 |
+| Router markers, antennas | 0, 0 | 0 and 0 after each ECO round; stricter antenna deck run by hand on the GDS: 3 gates at 200.2 to 209.0, under 220 | `signoff` routing and antenna, run r7; `runs/eco_r5.rst` |
 | DRC (kit deck) | 0 | 4 NW.b1 markers (132 in runs r3 to e3) | `signoff`, run r7 |
 | LVS | clean | pass | `signoff`, run r7 |
 | Max transition | 1.2 ns base | 573 pins over at the slow corner; 48 SRAM inputs over 0.38 ns at the fast corner | `signoff`, run r7 |
