@@ -28,7 +28,11 @@ fill, GDS and sign-off. Verdict: **SIGNOFF OPEN**, 28 checks passed, open
 written to `runs/signoff.csv`. Setup passes at every corner and mode
 (+0.171 ns worst at the slow corner), and hold passes everywhere (+0.050 ns
 worst). LVS, routing, antenna, static IR drop, power, equivalence,
-crossings, gate-level simulation, bench, coverage and mutants pass.
+crossings, gate-level simulation, bench, coverage and mutants pass. The
+flow at this commit is the one of run r7. Runs r4 and r6 ran at eight
+threads and run r7 at six, and the router's result depends on the thread
+count, so a `make signoff` from an empty folder (not yet run with the
+second and third ECO rounds) may differ from run r7 in its last round.
 
 The open items are 573 slew pins on long nets at the slow corner, 48 SRAM
 inputs over their fast-corner slew limit, 5 capture-register outputs over
@@ -85,6 +89,7 @@ Debian package `rumur`.
     make place         # floorplan, macros, pins, scan, grid, placement
     make finish        # clock trees, global and detailed route, repair on extracted parasitics, fill, GDS
     make signoff       # the whole level from RTL to GDS, every signoff check, then the own checks
+                       # (SIGNOFF_FLAGS=--record writes runs/signoff.csv)
     make own-checks    # the project's own checks on the final layout
     make model         # Murphi models (outside CI, about five minutes)
     make model-rate    # sustained rate of the reference layout at depths 12, 16, 24
