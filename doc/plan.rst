@@ -214,17 +214,22 @@ sign-off's SPEFs below the date line, so the repair on the routed database
 sees the parasitics that sign-off times. Before, the stage repaired on the
 nominal extraction to -0.459 ns, and sign-off read -0.884 ns.
 
-The routed database is repaired in two ECO rounds, each on its own
-extraction. A round repairs slew, capacitance, setup and hold, legalizes
-only new, resized and moved cells, and reroutes only the nets whose pins
-changed. The rerouted nets come back with detours of their own, which the
-second round repairs. Before its repair, the second round turns each hold
-cell on a failing setup path into a plain buffer. In run r4 all 17 failing
-endpoints ran through one 0.65 ns hold cell that hold repair at global route
-had placed at the reorder queue's head register, ahead of its whole
-fan-out, while the worst hold slack through it on the extracted database
-was +0.73 ns at the fast corner. Hold repair then puts delay back only where
-a hold check needs it.
+The routed database is repaired in three ECO rounds, each on its own
+extraction, and each legalizes only new, resized and moved cells and
+reroutes only the nets whose pins changed. The first repairs slew,
+capacitance, setup and hold. Its rerouted nets come back with detours of
+their own, and the later rounds repair setup and hold only: in run r5 a
+second slew repair rerouted 326 nets, and the router did not converge at
+the mouth of the descriptor channel. Before its repair, the second round
+turns each hold cell on a failing setup path into a plain buffer. In run r4
+all 17 failing endpoints ran through one 0.65 ns hold cell that hold repair
+at global route had placed at the reorder queue's head register, ahead of
+its whole fan-out, while the worst hold slack through it on the extracted
+database was +0.73 ns at the fast corner. Hold repair then puts delay back
+only where a hold check needs it. The estimates of the nets that a round
+changes read up to 0.2 ns better than their routes (runs r6 and e10), so
+the third round repairs setup to a 0.3 ns margin; run r7 closed at
++0.171 ns.
 
 6 RTL freeze
 ============
