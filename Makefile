@@ -4,7 +4,7 @@
 
 BUILD_DIR ?= $(CURDIR)/build/pxm
 RTL_DIR   ?= $(CURDIR)/rtl
-NUM_CORES ?= 4
+NUM_CORES ?= 12
 
 RESULTS := $(BUILD_DIR)/base/results/ihp-sg13g2/pxm/base
 REPORTS := $(BUILD_DIR)/base/reports/ihp-sg13g2/pxm/base

@@ -267,6 +267,72 @@ foreach net [$block getNets] {
 }
 puts "clock nets split for fanout: $split_nets"
 
+# ============================================================================
+# Long clock wires
+# ============================================================================
+# The tree builder left a 2 mm wire from the clock port to its root buffer in
+# the spine, and 0.5 to 1 mm wires between the levels of the gate tree. On
+# placement estimates the register tree's skew was 0.48 ns at the slow
+# corner; on global-route parasitics, with the layers and cuts that the
+# router chose, it was 1.85 ns, the trunk alone 0.4 ns later at the root,
+# and the macro lead grew from 0.49 to 1.35 ns (run r4): 884 hold endpoints
+# at global route. Repeaters on the trunk and on every clock net that spans
+# more than 300 um keep each wire short enough that both estimates agree.
+repair_clock_nets -max_wire_length 300
+
+proc net_span {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} continue
+        lappend xs $x
+        lappend ys $y
+    }
+    if {[llength $xs] < 2} { return 0 }
+    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+set clock_repeaters 0
+for {set round 0} {$round < 3} {incr round} {
+    set long_nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [net_span $net] <= [um 300.0]} continue
+        lappend long_nets $net
+    }
+    if {![llength $long_nets]} break
+    foreach net $long_nets {
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {$driver eq "" || ![llength $loads]} continue
+        lassign [$driver getAvgXY] found driver_x driver_y
+        set load_x 0
+        set load_y 0
+        foreach load $loads {
+            lassign [$load getAvgXY] found x y
+            incr load_x $x
+            incr load_y $y
+        }
+        set load_x [expr {$load_x / [llength $loads]}]
+        set load_y [expr {$load_y / [llength $loads]}]
+        set pins [lmap load $loads {get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"}]
+        set name clock_repeater_$clock_repeaters
+        insert_buffer -net [$net getName] -load_pins $pins -buffer_cell sg13g2_buf_8 \
+            -buffer_name $name -net_name ${name}_net \
+            -location [list [dbu [expr {($driver_x + $load_x) / 2}]] [dbu [expr {($driver_y + $load_y) / 2}]]]
+        incr clock_repeaters
+    }
+}
+puts "clock repeaters on nets over 300 um: $clock_repeaters"
+
 
 # ============================================================================
 # Macro clock branch

@@ -152,6 +152,38 @@ foreach inst [sram_instances] {
         incr nwell_cuts
     }
 }
+
+# The pin edge carries a continuous NWell strip that reaches 0.225 um past
+# the boundary, below an R0 macro and above an MX one. A row's NWell reaches
+# 0.39 um past its VDD edge, the top of an R0 row and the bottom of an MX
+# row. Four channel rows faced the strip 0.785 and 0.905 um away (NW.b1,
+# run r4); a row facing it closer than 2 um loses its span along the macro,
+# and the capture registers go to the next row.
+set strip_reach 0.225
+set row_nwell_reach 0.39
+foreach inst [sram_instances] {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - [um $nwell_gap]}]
+    set x1 [expr {[$box xMax] + [um $nwell_gap]}]
+    set pins_down [expr {[$inst getOrient] eq "R0"}]
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box xMax] <= $x0 || [$row_box xMin] >= $x1} continue
+        set row_up [expr {[$row getOrient] eq "R0"}]
+        if {$pins_down} {
+            if {!$row_up || [$row_box yMax] > [$box yMin]} continue
+            set gap [expr {([$box yMin] - [um $strip_reach]) - ([$row_box yMax] + [um $row_nwell_reach])}]
+        } else {
+            if {$row_up || [$row_box yMin] < [$box yMax]} continue
+            set gap [expr {([$row_box yMin] - [um $row_nwell_reach]) - ([$box yMax] + [um $strip_reach])}]
+        }
+        if {$gap >= [um $nwell_gap]} continue
+        puts [format "row %s cut along %s's pin edge: NWell %.3f um from the macro's strip" \
+                  [$row getName] [$inst getName] [dbu $gap]]
+        cut_row_span $row $x0 $x1
+        incr nwell_cuts
+    }
+}
 puts "rows cut at macro NWell edges: $nwell_cuts"
 
 save_stage 2_2_macros.odb

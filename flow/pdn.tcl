@@ -70,7 +70,33 @@ proc near_macro_edge {low high} {
     return 0
 }
 
+# Every net between a pin channel and the spine leaves the channel through
+# its mouth on Metal3 and Metal5. In run r4 about 320 nets crossed each
+# mouth, and global route sent another 23 to 59 a channel around the macro
+# column through the core margin, about 2 mm each, clock nets among them.
+# The rows in a channel take their supply from the TopMetal1 straps through
+# their rail vias, so a strap that would run along a channel is drawn only
+# across the spine, which gives each mouth about 36 more Metal5 tracks.
+proc channel_spans {low high} {
+    set spans {}
+    set macros [sram_instances]
+    foreach lower $macros {
+        if {[$lower getOrient] ne "MX"} continue
+        set box [$lower getBBox]
+        foreach upper $macros {
+            set top [$upper getBBox]
+            if {[$upper getOrient] ne "R0" || [$top xMin] != [$box xMin] || [$top yMin] <= [$box yMax]} continue
+            if {[$top yMin] - [$box yMax] > [um [expr {$::channel_height + 1.0}]]} continue
+            if {$low < [$top yMin] && $high > [$box yMax]} {
+                lappend spans [list [$box xMin] [$box xMax]]
+            }
+        }
+    }
+    return [lsort -integer -index 0 $spans]
+}
+
 set skipped_straps 0
+set channel_cuts 0
 foreach {net_name first_edge} {VDD 1 VSS 2} {
     set net   [$block findNet $net_name]
     set swire [odb::dbSWire_create $net ROUTED]
@@ -81,11 +107,26 @@ foreach {net_name first_edge} {VDD 1 VSS 2} {
             incr skipped_straps
             continue
         }
-        odb::dbSBox_create $swire $metal5 [$core xMin] [expr {$y - $half}] [$core xMax] [expr {$y + $half}] STRIPE
+        set x [$core xMin]
+        foreach span [channel_spans [expr {$y - $half}] [expr {$y + $half}]] {
+            lassign $span span_left span_right
+            if {$span_left > $x} {
+                odb::dbSBox_create $swire $metal5 $x [expr {$y - $half}] $span_left [expr {$y + $half}] STRIPE
+            }
+            set x [expr {max($x, $span_right)}]
+            incr channel_cuts
+        }
+        if {$x < [$core xMax]} {
+            odb::dbSBox_create $swire $metal5 $x [expr {$y - $half}] [$core xMax] [expr {$y + $half}] STRIPE
+        }
     }
 }
 
 puts "Metal5 straps left out at macro edges: $skipped_straps"
+puts "Metal5 strap spans left out along pin channels: $channel_cuts"
+if {$channel_cuts == 0} {
+    error "no Metal5 strap crosses a pin channel: the channel search found no macro pair"
+}
 
 pdngen -reset
 set_voltage_domain -name CORE -power VDD -ground VSS
