@@ -59,8 +59,8 @@ height of 3,696.7 um, and rounded down to 10 um the outline stays
 The floorplan follows the data flow from the north edge into the macro field
 and back. Macros stand in two columns flush with the west and east core
 edges. Each pair is an R0 macro over an MX macro, so both pin edges face a
-100 um channel. A pair is 2 x 336.46 + 100 = 772.92 um tall, and each pair
-region is 775 um. The backs of neighbouring pairs abut across a 20 um hard
+160 um channel. A pair is 2 x 336.46 + 160 = 832.92 um tall, and each pair
+region is 835 um. The backs of neighbouring pairs abut across a 20 um hard
 keep-out. The spine between the columns is 2,460.08 - 2 x 784.48 = 891.12 um
 wide.
 
@@ -69,12 +69,23 @@ wide.
    ============  ================  ========================================================
    Region        y (um)            Contents
    ============  ================  ========================================================
-   North band    2,545 to 3,715    line writer, reorder queue, blend, arbiter, crossbar
-   Ring pair A   1,770 to 2,545    ring banks 0 and 1 (west), 2 and 3 (east)
-   Ring pair B   975 to 1,750      ring banks 4 and 5 (west), 6 and 7 (east)
-   Table pair    180 to 955        row table and descriptor 0 (west), descriptors 1 and 2
+   North band    2,725 to 3,715    line writer, reorder queue, blend, arbiter, crossbar
+   Ring pair A   1,890 to 2,725    ring banks 0 and 1 (west), 2 and 3 (east)
+   Ring pair B   1,035 to 1,870    ring banks 4 and 5 (west), 6 and 7 (east)
+   Table pair    180 to 1,015      row table and descriptor 0 (west), descriptors 1 and 2
    South band    0 to 180          AHB slave, registers, crossing, MBIST
    ============  ================  ========================================================
+
+Every signal of a pair's two macros leaves its channel through the mouth at
+the spine, about 300 nets a mouth for the 64 A_DOUT captures, 64 A_DIN and
+the address and control pins of each macro. With 100 um channels (runs r1 to
+r7) the mouths had too few horizontal tracks, and the router took the rest
+around the macro column. In run r7, 163 nets were over the slew limit at the
+slow corner, routed 2 to 6 times their pin span (74 of them capture-register
+outputs), and 45 nets over the SRAM inputs' 0.38 ns fast-corner limit were
+routed 3.6 times their span on average. The channels are 160 um from commit
+5f27996 on, which gives each mouth 60% more tracks; the north band, which
+the logic fills only in the spine, gives up the 180 um.
 
 The pin channels are hard placement keep-outs. The A_DOUT capture registers
 are fixed in the channel rows nearest their pins before global placement, so
@@ -97,8 +108,8 @@ moved 1,115 cells, and the incremental global route of their nets did not
 end (run e9). In the macro stage, a cut of every row span that faces the
 strip closer than 2 um sends the capture registers to the next row; placed
 so, the level read -0.247 ns at the slow corner against -0.353 ns without it
-(run p11, commit 3fe183f). That cut is not in the flow of the run of record
-and returns with the next full pass.
+(run p11, commit 3fe183f). The cut is in the flow again from commit 5f27996
+on, the first full pass with it being run r8.
 
 1.3 Pins
 --------
@@ -137,8 +148,10 @@ endpoints (run r4). Repeaters on the trunk and on every clock net whose pins
 span more than 300 um made the two estimates agree (skew 1.32 and 1.41 ns,
 lead 0.51 and 1.04 ns, 11 hold endpoints at global route, run h2), but the
 builder did not balance them, so the skew on placement estimates rose from
-0.48 to 1.32 ns. Run h2 did not reach sign-off, and the flow keeps run r4's
-tree. A tree balanced on routed parasitics is the next item of clock work.
+0.48 to 1.32 ns. Run h2 did not reach sign-off. The repeaters are in the
+flow from commit 5f27996 on, since they cut the global-route repair from 71
+to 10 minutes; a tree balanced on routed parasitics is the next item of
+clock work.
 
 2.2 Macro clock lead
 --------------------
@@ -181,7 +194,10 @@ The grid has Metal1 rails on every row, horizontal Metal5 straps 2.2 um wide
 every eight rows (30.24 um) across the standard cells and across the
 macros' vertical Metal4 supply pins (VDD!, VDDARRAY!, VSS!), and vertical
 TopMetal1 straps 6 um wide, alternating VSS and VDD every 30 um (a 60 um
-pitch for each net). The TopMetal1 straps are the block's supply pins. TopMetal2 is left to the chip
+pitch for each net). A Metal5 strap that would run along a pin channel
+inside a macro column is drawn across the spine only, since the channel's
+rows take their supply through their rail vias under the TopMetal1 straps
+and the mouth needs the tracks. The TopMetal1 straps are the block's supply pins. TopMetal2 is left to the chip
 and the block draws nothing on it. Rails join the grid under the TopMetal1
 straps. The chip feeds the grid where its TopMetal2 straps cross the block's
 TopMetal1 straps (integration notes, Section 2). Static IR drop is limited to

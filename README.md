@@ -28,11 +28,19 @@ fill, GDS and sign-off. Verdict: **SIGNOFF OPEN**, 28 checks passed, open
 written to `runs/signoff.csv`. Setup passes at every corner and mode
 (+0.171 ns worst at the slow corner), and hold passes everywhere (+0.050 ns
 worst). LVS, routing, antenna, static IR drop, power, equivalence,
-crossings, gate-level simulation, bench, coverage and mutants pass. The
-flow at this commit is the one of run r7. Runs r4 and r6 ran at eight
-threads and run r7 at six, and the router's result depends on the thread
-count, so a `make signoff` from an empty folder (not yet run with the
-second and third ECO rounds) may differ from run r7 in its last round.
+crossings, gate-level simulation, bench, coverage and mutants pass. Runs
+r4 and r6 ran at eight threads and run r7 at six.
+
+The flow has changed since run r7 (commit 5f27996): the pin channels are
+160 um in place of 100 um, the channel rows that faced an SRAM's pin-edge
+NWell are cut in the macro stage, the Metal5 straps stay off the channels,
+and the clock trunk and long clock nets get repeaters (`doc/plan.rst`,
+Sections 1.2, 2.1 and 3). These changes address the open slew,
+capacitance and NW.b1 items, and none of them has been through sign-off
+yet. Run r8, a `make signoff` of that commit from an empty build folder at
+twelve threads (the flow's default thread count from that commit, since
+the router's result depends on it), is the pass that judges them. Until
+its record lands, the figures below are run r7's.
 
 The open items are 573 slew pins on long nets at the slow corner, 48 SRAM
 inputs over their fast-corner slew limit, 5 capture-register outputs over
