@@ -53,6 +53,14 @@ extracted parasitics (run r3, ECO run e2), the cells take 1.235 mm2, so the
 core needs 8.805 mm2 at 50%. The same equation gives W = 2,464.4 um and a
 height of 3,696.7 um, and rounded down to 10 um the outline stays
 2,460 x 3,690 um (50.2%).
+
+On the final database of the run of record (run r7, after three ECO
+rounds) the standard cells take 1.260 mm2, so cells and macros take 4.427 mm2 and the core needs 8.854 mm2
+at 50%. The equation gives W = 2,471.1 um and a height of 3,706.7 um.
+Rounded to 10 um, the outline at 50% is 2,470 x 3,705 um (core 2,420.08 x
+3,655.08 um, 8.846 mm2, 50.0%). The block keeps its 2,510 x 3,765 um
+outline, at 48.5% (run r7), inside the 48% to 52% of the requirements.
+
 1.2 Regions
 -----------
 
@@ -153,6 +161,14 @@ flow from commit 5f27996 on, since they cut the global-route repair from 71
 to 10 minutes; a tree balanced on routed parasitics is the next item of
 clock work.
 
+The 151 clock gates of the netlist are all instantiated in the RTL, through
+the pxm_clock_gate wrapper, on the wide registers (capture registers, crossbar
+returns, queue words, blend stages, arbiter requests and the crossing
+payloads). Synthesis infers none. The other 1,709 of the 10,242 flops have a
+load enable and are fed back through a multiplexer (synthesis of run r8).
+Gating them too would change the netlist, the tree and the equivalence proof,
+so it is left for a later netlist and is not part of the frozen design.
+
 2.2 Macro clock lead
 --------------------
 
@@ -215,6 +231,12 @@ cells with SCE on scan_en, so gated clocks run during shift, and the SRAM
 enables are held low during shift. Shift runs at 25 MHz in both domains.
 Each chain drives its scan_out port through an AND gate opened by
 test_mode, so the ports stay at 0 in functional mode.
+
+No lockup latch is inserted. Every chain stays within one clock and one
+tree, and every gate is open during shift, so a chain crosses only from one
+branch of a tree to another. Those crossings are hold paths of the shift
+mode, which the flow repairs with the functional ones, and sign-off meets
+them at every corner (+0.050 ns worst in shift mode, run r7).
 
 5 Parasitics in the flow
 ========================

@@ -151,6 +151,42 @@ read -0.093 ns at one endpoint, also equal to its round's figure.
    power, workload (mW)            59.76        59.75        59.76
    ==============================  ===========  ===========  ===========
 
+Sign-off's timing of run r7 by mode and corner is below (its sta.tsv files,
+every setup, recovery and output check under setup, and every hold, removal
+and output check under hold). No endpoint fails, so every TNS is zero.
+
+.. table:: Run r7 sign-off timing by mode and corner (ns)
+
+   =====  ======  =========  =========  =========  =========  =========
+   Mode   Corner  Setup WNS  Setup TNS  Hold WNS   Hold TNS   Endpoints
+   =====  ======  =========  =========  =========  =========  =========
+   func   slow    +0.171     0          +0.135     0          22,715
+   func   typ     +2.458     0          +0.100     0          22,715
+   func   fast    +3.111     0          +0.050     0          22,715
+   shift  slow    +0.595     0          +0.135     0          21,819
+   shift  typ     +4.195     0          +0.100     0          21,819
+   shift  fast    +6.200     0          +0.050     0          21,819
+   =====  ======  =========  =========  =========  =========  =========
+
+The worst setup path (func, slow) starts at u_queue.head_q[11], whose clock
+arrives at 4.146 ns, and ends at u_blend.s1_b_q[18] after 27 cells, ten of
+them fanout and wire buffers of the head select. The worst hold paths (func,
+fast, +0.050 ns) run between words of two reorder slots, such as
+u_queue.slot[4].word[0].word_q[30] to u_queue.slot[8].word[0].word_q[30],
+and sit at the repair's margin.
+
+The slew and capacitance misses were traced on the final database (a
+diagnostic script, not committed). The 573 slow-corner pins lie on 163
+nets. 74 are capture-register outputs whose pins span 430 to 900 um and
+whose routes run 1.0 to 7.3 times that (2.4 on average), 63 are driven by
+wire repeaters, 2 by fanout buffers and 23 by logic cells (9 of them SRAM
+data inputs), and one is the test_mode port, which fans out to 181 pins. The 48 fast-corner SRAM inputs
+lie on 45 nets, mostly sg13g2_buf_4 repeaters at the spine that drive one
+address or data pin about 500 um away over routes 3.6 times their span on
+average. The router takes these nets around the macro column because each
+100 um channel mouth has fewer horizontal tracks than nets. This is the cause
+that the 160 um channels of commit 5f27996 address.
+
 The kit's antenna deck, made stricter as ``signoff help closing`` gives it
 (a driver joined only by a higher metal no longer counts as a diode), was run
 by hand on the GDS of runs r4 and r7 at four threads, in about 27 minutes

@@ -62,7 +62,7 @@ value and the run that produced it.
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Sustained rate, reference layout | >= 3.0 subpixels/cycle | 3.745 (bench, rows 24 to 71); 3.671 (model, all rows) | `signoff` bench and goals, run r7 |
-| Uncontended read to reorder slot | <= 5 cycles | 5, asserted in RTL on every grant | bench, RTL 2794177 |
+| Uncontended read to reorder slot | <= 5 cycles | 5, asserted in RTL on every grant | every bench run of `signoff`, run r7 |
 | Coverage, mutants | 90% lines and branches; 85% and 70% | 99.3% lines, 98.3% branches; mutants 96.7% and 90.0%, three survivors argued equivalent (`doc/verification.rst` 3.1) | `signoff`, run r7 |
 | Cell count (synthesis, no ABC buffers) | about 31,000 | 36,093 at REORDER_DEPTH 12 | `make synth`, run p10 |
 | Setup, core_clk 9.434 ns, slow, 5% OCV | WNS >= 0 | +0.171 ns (head select to blend stage 1); -0.093 ns in run r6, -0.403 ns in run r4 | `signoff`, run r7 |
@@ -79,7 +79,7 @@ value and the run that produced it.
 | Hold buffers | < 6% of cell area (base) | 2.23% | own check, run r7 |
 | Utilization, routed | 50% +/- 2 points | 48.48% | own check, run r7 |
 | Scan chains, reset X, TopMetal2 | pass | pass, pass, pass | own checks, run r7 |
-| Outline | 1.5 times as tall as wide | 2,510 x 3,765 um now; 2,460 x 3,690 um at 50% from the routed areas | `doc/plan.rst`, Section 1.1.1 |
+| Outline | 1.5 times as tall as wide | 2,510 x 3,765 um now; 2,470 x 3,705 um at 50% from the routed areas | areas of run r7, derived in `doc/plan.rst`, Section 1.1.1 |
 | Production ECO | hold 60 ps, slew 0.8 ns, within allowance | not started | open |
 
 ## Tools
