@@ -118,8 +118,10 @@ clean-flow:
 .PHONY: test signoff-rtl
 test: signoff-rtl ci-flow early
 
+# The mutants take most of CI's time, so they get threads of their own.
+RTL_CORES ?= $(NUM_CORES)
 signoff-rtl:
-	signoff run signoff/pxm.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/ci/signoff
+	signoff run signoff/pxm.toml --only lock,design,bench,coverage,mutants -j $(RTL_CORES) --out build/ci/signoff
 
 # ============================================================================
 # Sign-off

@@ -103,7 +103,10 @@ Debian package `rumur`.
     make model-rate    # sustained rate of the reference layout at depths 12, 16, 24
 
 `build/` holds every result and is never committed. The test command that CI
-runs is `make test`.
+runs is `make test`. CI took 31 minutes on the landing of commit d1dc001,
+against an aim of 20. Its longest part was the mutants, which ran at four
+threads beside the flow through placement, so from this commit they run at
+ten (`RTL_CORES`).
 
 ## Documents
 
