@@ -142,6 +142,36 @@ that loses to the writer stalls the expander whatever the depth. With six
 slots the minimum falls to 3.260. The choice of REORDER_DEPTH between 12 and
 24 can therefore rest on the cell count and on panel stalls.
 
+2.3 Choice of depth
+-------------------
+
+Every allowed depth sustains the rate with the same 22.4% margin, so
+REORDER_DEPTH is the allowed depth whose cell count comes nearest the
+plan's estimate of 31,000. The counts below come from the flow's synthesis
+of the frozen RTL with only the parameter changed, without ABC buffers
+(scripts/count_cells.sh).
+
+.. table:: Cell count against REORDER_DEPTH (frozen RTL)
+
+   =============  ==============  ===================
+   REORDER_DEPTH  Standard cells  Over 31,000
+   =============  ==============  ===================
+   12             36,093          +5,093 (+16.4%)
+   16             40,971          +9,971
+   24             50,262          +19,262
+   =============  ==============  ===================
+
+REORDER_DEPTH is 12. Each slot costs about 1,200 cells (eight 60-bit words
+with their landed bits and clock gates, and the head-select multiplexer),
+so no allowed depth comes near the estimate, and even at 12 the count is
+16% over it. The design was neither padded nor cut to meet the estimate. At the
+first synthesis (binary head pointer, before RTL freeze) the counts were
+39,638 at depth 16 and 34,826 at depth 12.
+
+The model and this study were committed about half an hour after the first
+full RTL, which carried the depth as a parameter (then 16). The study set
+its value, and no unit's structure followed from the RTL ahead of it.
+
 The table was produced by the following command (about 20 seconds).
 
 .. code-block:: sh
