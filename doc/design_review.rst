@@ -9,12 +9,12 @@ PXM Subpixel Mapper: Design Review
 1 Scope
 =======
 
-The plan was reviewed against the requirements before any RTL was written,
-by reviewers who had no part in it, working concrete cases through it. A
-second set of cases was found later by reading the plan and the
-requirements. Each finding below has a failing case, a severity, the fix
-that the specification now carries, and the test or run that covers it.
-Where a cover has not run yet, the row says so.
+The first set of findings below comes from the design review of the plan
+(Design Review, Sections R1 to R10), which worked concrete cases through it.
+A second set was found later by reading the plan against the requirements.
+Each finding has a failing case, a severity, the fix that the specification
+now carries, and the run or check that covers it. Where a cover has not run
+yet, the row says so.
 
 2 Findings of the first review
 ==============================
@@ -34,22 +34,23 @@ The table below lists the faults found in the first review.
          older group that lost a read, and with               only the head retires, and a slot is         lost read before a blank run and for
          the panel stalled the head slot was                  allocated only while fewer than              pnl_ready low for 40 cycles
          reallocated before it was read.                      REORDER_DEPTH groups are unretired.
-   R3    Depth chosen by cell count alone could     serious   REORDER_DEPTH is the depth nearest 31,000    Model rate at depths 12, 16 and 24; the
-         give 12, where the rate may fall below               cells among those that sustain 3.0 with a    bench's FIGURE sustained_rate
-         3.0.                                                 stated margin.
+   R3    Depth chosen by cell count alone could     serious   REORDER_DEPTH is the depth nearest 31,000    Model rate at depths 12, 16 and 24
+         give 12, where the rate may fall below               cells among those that sustain 3.0 with a    (``make model-rate``); FIGURE
+         3.0.                                                 stated margin.                               sustained_rate of ``test=workload``
    R4    One clock gate a slot reloaded words       serious   Each word of each slot has its own clock     Bench case with one port granted a cycle
          that had landed a cycle earlier.                     gate, opened by that port's tag at t+4.      late, every word checked
-   R5    An AHB transfer in the first cycle after   serious   fabric_rst_n is HRESETn, released            Bench access in the first cycle after
-         fabric reset was answered by a slave                 synchronously, and used without a            each reset
-         still held in reset.                                 synchronizer.
-   R6    The right neighbour of a line's last       serious   The writer records each line's length and    Bench run ending on the last pixel with a
-         pixel lies in a word that is never                   the expander clamps the right sample to      nonzero weight; gate simulation from
-         written.                                             the last pixel.                              random starts
-   R7    A descriptor rewritten in two 32-bit       serious   The low word waits in a staging register;    Bench run rewriting descriptors during a
-         writes could be fetched half old, half               the entry commits in one crossing and one    frame
-         new, and a bad table could move pnl_eol.             SRAM write; every row is ROW_GROUPS long.
-   R8    Ring pair B was 2.92 um shorter than two   minor     Pair B at 975 to 1,750 um and pair A at      Floorplan check in CI
-         macros and the channel.                              1,770 to 2,545 um.
+   R5    An AHB transfer in the first cycle after   serious   fabric_rst_n is HRESETn, released            Bench runs ``test=fabric_reset`` (access
+         fabric reset was answered by a slave                 synchronously, and used without a            in the first cycle after release) and
+         still held in reset.                                 synchronizer.                                ``test=core_reset`` (1 to 8 cycles after)
+   R6    The right neighbour of a line's last       serious   The writer records each line's length and    Bench run ``test=badtable`` (line end
+         pixel lies in a word that is never                   the expander clamps the right sample to      with weight 8); gate simulation from
+         written.                                             the last pixel.                              random starts (sign-off gatesim)
+   R7    A descriptor rewritten in two 32-bit       serious   The low word waits in a staging register;    Bench run ``test=rewrite``: every fetched
+         writes could be fetched half old, half               the entry commits in one crossing and one    entry whole old or whole new, pnl_eol on
+         new, and a bad table could move pnl_eol.             SRAM write; every row is ROW_GROUPS long.    the row length; ``test=crossing``
+   R8    Ring pair B was 2.92 um shorter than two   minor     Each pair region holds two macros and the    Floorplan check in CI
+         macros and the channel.                              channel (now 1,035 to 1,870 um and 1,890     (scripts/check_floorplan.tcl)
+                                                              to 2,725 um for pairs B and A).
    R9    Only the address pins' SRAM figures were   minor     Every pin group quoted; A_BM tied high;      Routed hold at slow and fast; hold-buffer
          quoted; A_DIN needs 1.05 ns of hold.                 delay cells budgeted at 1.5% of cell area.   share script
    R10   The stage at which utilization is held     minor     Held at 50% on the routed base database;     Utilization script on the routed
