@@ -193,15 +193,13 @@ proc load_stage {odb} {
 # Repair covers the shift paths as well as the functional ones. scan_en is
 # let switch, so the chains get hold cells, but its own paths stay untimed:
 # both sign-off modes hold it constant, and its input delays on two clocks
-# would otherwise make fabric-to-core paths. test_mode is let switch for the
-# same reason as a net: held constant, its 3.7 mm net got no buffer, and the
-# antenna repair hung 171 diodes on it (181 slew misses in run r7). In shift mode core_rst_n is a
+# would otherwise make fabric-to-core paths. In shift mode core_rst_n is a
 # clocked input of the synchronizer's first stage, which sign-off checks for
 # hold (run r3: -0.146 ns at the slow corner), while functional mode takes
 # that hold check out as asynchronous; repair keeps the check.
 proc repair_view {} {
-    unset_case_analysis [get_ports {scan_en test_mode}]
-    set_false_path -from [get_ports {scan_en test_mode}]
+    unset_case_analysis [get_ports scan_en]
+    set_false_path -from [get_ports scan_en]
     unset_path_exceptions -hold -from [get_ports core_rst_n] -to [get_pins {u_reset_sync.u_sync.stage1_q*/D}]
 }
 

@@ -196,8 +196,16 @@ puts "moved beside their pins: $moved_ties ties; moved to the spine: $moved_cell
 # repair_view (common.tcl) lets it switch, so it gets a buffer tree and the
 # chains get hold cells.
 repair_view
+
+# test_mode stays constant for timing, since its switching would time
+# core_rst_n through the synchronizer's test leg at the functional clock.
+# Held constant, its 3.7 mm net got no buffer, and the antenna repair hung
+# 171 diodes on it (181 slow-corner slew misses in run r7), so it switches
+# for this one electrical repair.
+unset_case_analysis [get_ports test_mode]
 estimate_parasitics -placement
 repair_design -verbose
+set_case_analysis 0 [get_ports test_mode]
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 
