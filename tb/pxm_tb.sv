@@ -1285,7 +1285,7 @@ module pxm_tb;
   // Run: workload
   // ==========================================================================
   task automatic test_workload();
-    int rows, measure_from, last_desc;
+    int rows, last_desc;
     longint cycles, worst_cycles;
     real rate, worst_rate;
     int worst_row;
@@ -1293,11 +1293,8 @@ module pxm_tb;
     source_frame frame;
 
     rows = 72;
-    measure_from = 24;
     void'($value$plusargs("rows=%d", rows));
-    void'($value$plusargs("measure_from=%d", measure_from));
     if (rows > 720) rows = 720;
-    if (measure_from < 0) measure_from = 0;
 
     build_reference_layout();
     compare_with_model();
@@ -1326,22 +1323,24 @@ module pxm_tb;
 
     // row 0 follows the blanking interval and counts from its line's completion
     first_line_cycle = first_line_of.exists(workload_frame_id) ? first_line_of[workload_frame_id] : -1;
-    if (measure_from == 0 && first_line_cycle < 0) fail("row 0 measured but the completion of source line 0 was not seen");
+    if (first_line_cycle < 0) fail("row 0 measured but the completion of source line 0 was not seen");
 
-    // rate over the measured rows
+    // rate over every row of the frame
     worst_rate   = 1.0e9;
     worst_row    = -1;
     worst_cycles = 0;
-    for (int r = measure_from; r < rows; r++) begin
+    for (int r = 0; r < rows; r++) begin
       cycles = row_end_cycle[r] - ((r == 0) ? first_line_cycle : row_end_cycle[r - 1]);
       rate   = 4.0 * 1440.0 / real'(cycles);
+      if (r == 0) note($sformatf("row 0: %0d cycles from the completion of line 0, %0.4f subpixels a cycle", cycles, rate));
       if (rate < worst_rate) begin
         worst_rate   = rate;
         worst_row    = r;
         worst_cycles = cycles;
       end
     end
-    note($sformatf("rows %0d to %0d measured (cut-out rows to 39, corner rows to 47, full rows from 48)", measure_from, rows - 1));
+    note($sformatf("rows 0 to %0d measured (ring filling to row 8, cut-out rows to 39, corner rows to 47, full rows from 48)",
+                   rows - 1));
     note($sformatf("slowest row %0d: %0d cycles for 5760 subpixels", worst_row, worst_cycles));
     note($sformatf("merged reads at 1:1 scale: %0d groups of 1:1 runs matched the scoreboard", sb_one_to_one_groups));
     if (sb_one_to_one_groups < 1000) fail("merged reads at 1:1 scale: too few 1:1 groups checked");
