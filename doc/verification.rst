@@ -97,10 +97,10 @@ produced.
    Run                         Covers                                              Passes when
    ==========================  ==================================================  ==========================================
    test=workload               reference layout (Section 11), rows 0 to 71,        every group matches, the tables equal
-                               source always valid, panel always ready; rows       rowtable.hex and descriptors.hex, every
-                               24 to 71 are measured (cut-out rows to 39,          row signature equals row_signature.hex,
-                               corner rows to 47, full rows from 48); merged       and the sustained rate is at least 3.0
-                               reads at 1:1 scale
+                               source always valid, panel always ready, every      rowtable.hex and descriptors.hex, every
+                               row measured (ring filling to row 8, cut-out        row signature equals row_signature.hex,
+                               rows to 39, corner rows to 47, full rows from       and every row runs at 3.0 or more
+                               48), merged reads at 1:1 scale
    test=order +seed=1          1:1 runs alternating with blank runs while the      every group matches, in order
                                writer is busy, pnl_ready low for 40 cycles,
                                offsets to 6, a src_sof held behind a frame
@@ -184,9 +184,17 @@ accept every one of them before the next src_sof.
             edge, so the count is never shorter than the specification's.
    =======  ====================================================================================
 
-test=workload measures rows 24 to 71 of its single frame, so row 0 does not
-enter the sustained-rate figure. With ``+measure_from=0`` row 0 is counted
-from the completion of line 0 in the same way.
+2.2 Sustained rate
+------------------
+
+test=workload measures every row of its single frame and prints the lowest
+rate as FIGURE sustained_rate. Row 0 is counted from the completion of line
+0, as in case 4.4. Rows 1 to 8 are the slowest, because the writer fills the
+ring during the whole row. On the design the run gives 3.6641 subpixels a
+cycle, for row 7 at 1,572 cycles, against 3.671 (1,569 cycles) in the rate
+model (models document, Section 2.2). Rows 24 to 71 alone give 3.7451. In a
+copy of the RTL with four reorder slots the run fails at 2.2562, which shows
+that the check can fail.
 
 3 Limits of the plan
 ====================
@@ -290,3 +298,4 @@ enable differs from the design's.
    pxm_cdc_handshake.sv:122   u_regs.u_crossing.rdata holds while core_request is high and     117
                               core_done is low
    =========================  ===============================================================  ===========
+
