@@ -215,7 +215,8 @@ The following cases are not checked:
 
 Whether a read was merged, lost to the writer or granted a cycle late cannot
 be seen at the ports. The runs test=workload and test=order make these cases
-frequent, and the scoreboard checks every subpixel of every group.
+frequent, and the scoreboard checks every subpixel of every group. Every run
+passes with the fault of finding R4, which changes no port (Section 4.2).
 
 3.1 Mutants that no port shows
 ------------------------------
@@ -299,3 +300,97 @@ enable differs from the design's.
                               core_done is low
    =========================  ===============================================================  ===========
 
+4 Faults of the design review
+=============================
+
+The faults of findings R2 and R4 (design review, Section 2) were each placed
+in a copy of the RTL outside the repository. Each copy was built with the
+bench as sign-off builds it, with Verilator in --binary --timing mode, and
+all eleven runs were made.
+
+4.1 Groups retired out of order (R2)
+------------------------------------
+
+The fault lets the oldest complete slot of the reorder queue retire, instead
+of the head alone. A blank group is complete as soon as it is allocated, so
+it reaches the panel ahead of an older group whose read lost its bank to the
+writer. The edit replaces the head select of pxm_reorder_queue.sv with a
+search from the head for the first complete slot, and moves the head past
+the slots retired out of turn.
+
+Seven runs fail, as listed below. A count of 25 errors is the bench's error
+limit, which stops the run.
+
+.. table:: Runs that fail with the R2 fault
+
+   ========================  ======  ================================================================
+   Run                       Errors  First message
+   ========================  ======  ================================================================
+   test=workload             12      frame 0 row 1 group 596: pnl_data 0000000000, expected
+                                     ace4e7a6ab
+   test=order +seed=1        25      frame 0 row 0 group 13: pnl_data 0000000000, expected
+                                     d9c2df2363
+   test=rewrite +seed=2      17      frame 0 row 0 group 18: pnl_data 0000000000, expected
+                                     3118e4a4bc
+   test=badtable +seed=3     3       frame 1 row 3 group 5: pnl_data 0000000000, expected 69d3e3659c
+   test=random +seed=4       25      frame 0 row 0 group 0: pnl_sof/pnl_eol 00, expected 10 (row
+                                     length 5)
+   test=random +seed=5       13      frame 1 row 15 group 0: pnl_data 0000000000, expected
+                                     dac2ff1354
+   test=release +seed=10     24      frame 3 row 1 group 596: pnl_data 0000000000, expected
+                                     ace4e7a6ab
+   ========================  ======  ================================================================
+
+In test=workload every error lies in rows 1 to 7, a few groups before the
+cut-out at group 600, where the writer is still filling the ring. The runs
+test=core_reset, test=fabric_reset, test=crossing and test=regs pass, since
+their tables hold no blank run.
+
+4.2 One clock gate a slot (R4)
+------------------------------
+
+The fault gives the eight words of a slot one clock gate, opened when any of
+them lands, so a word granted late reloads the words that landed before it.
+The edit is one line of pxm_reorder_queue.sv, where the enable of each word
+gate, word_write[p], becomes the OR of the slot's word_write. Every run
+passes.
+
+A monitor inside that copy, which the bench itself may not hold, counted
+the landings into a slot that already held some of its words, the words
+that they reloaded, and the reloads that changed a word. The counts are
+given below.
+
+.. table:: Late landings with the R4 fault
+
+   ==========================  ========  ========  =======
+   Run                         Landings  Reloads   Changed
+   ==========================  ========  ========  =======
+   test=workload               6,451     35,458    0
+   test=order +seed=1          759       3,634     0
+   test=rewrite +seed=2        290       1,466     0
+   test=badtable +seed=3       141       768       0
+   test=random +seed=4         194       1,046     0
+   test=random +seed=5         185       972       0
+   test=core_reset +seed=6     511       2,502     0
+   test=fabric_reset +seed=7   485       2,519     0
+   test=crossing +seed=8       48        265       0
+   test=regs +seed=9           119       619       0
+   test=release +seed=10       4,243     22,986    0
+   ==========================  ========  ========  =======
+
+So the case that the design review asks for, one port of a group granted
+late with every word checked, occurs in every run, and yet no reload changes
+a word. The samples of one group span at most eight neighbouring pixels,
+which lie in different banks or in one word, so every bank is read once for
+a group and the ports on one bank are granted together. The group holds the
+request registers until its last grant, and the next group's words reach the
+return registers only after the last landing of this one. Until then the
+tag stages and the return registers hold this group's banks and words for
+every port, and a reload writes the word that is already there. No test at
+the ports can therefore see this fault in the present design.
+
+The fault shows as soon as a reload carries another word. With the crossbar
+of the same copy also changed so that an idle port carries the word of the
+lowest landing port, the monitor counts 7,365 changed words in
+test=workload, and all eleven runs fail. test=workload fails first at frame 0
+row 0 group 49, with pnl_data 895c0a4a2d against 8d5d0a4a2d.
