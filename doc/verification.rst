@@ -89,7 +89,8 @@ edge n counts from the first core_clk edge after core_rst_n falls.
 
 The bench runs once for each entry below. Every run ends with a watchdog,
 and passes when no check has failed and every expected frame has been
-produced.
+produced. In sign-off the eleven runs take 11.8 seconds together, of which
+test=workload takes 3.6 and test=release 2.9.
 
 .. table:: Runs
 
@@ -189,12 +190,13 @@ accept every one of them before the next src_sof.
 
 test=workload measures every row of its single frame and prints the lowest
 rate as FIGURE sustained_rate. Row 0 is counted from the completion of line
-0, as in case 4.4. Rows 1 to 8 are the slowest, because the writer fills the
-ring during the whole row. On the design the run gives 3.6641 subpixels a
-cycle, for row 7 at 1,572 cycles, against 3.671 (1,569 cycles) in the rate
-model (models document, Section 2.2). Rows 24 to 71 alone give 3.7451. In a
-copy of the RTL with four reorder slots the run fails at 2.2562, which shows
-that the check can fail.
+0, as in case 4.4, and takes 1,533 cycles (3.7573 subpixels a cycle). The
+slowest row lies among rows 1 to 8, in which the writer fills the ring
+during the whole row. On the design the run gives 3.6641, for row 7 at
+1,572 cycles, against 3.671 (1,569 cycles) in the rate model (models
+document, Section 2.2). Rows 24 to 71 alone give 3.7451. In a copy of the
+RTL with four reorder slots the run fails at 2.2562, which shows that the
+check can fail.
 
 3 Limits of the plan
 ====================
