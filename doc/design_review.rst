@@ -30,15 +30,18 @@ The table below lists the faults found in the first review.
          requests name one word. A merged read                (valid, bank, slot) through the five read    ``test=workload`` checked against the
          returned with one tag, six ports never               stages; each crossbar output selects the     model's row signatures
          filled and the queue stopped.                        return register of its own granted bank.
-   R2    A blank group completed ahead of an        serious   The queue is a FIFO in allocation order;     Murphi merge model; bench runs for a
-         older group that lost a read, and with               only the head retires, and a slot is         lost read before a blank run and for
-         the panel stalled the head slot was                  allocated only while fewer than              pnl_ready low for 40 cycles
-         reallocated before it was read.                      REORDER_DEPTH groups are unretired.
+   R2    A blank group completed ahead of an        serious   The queue is a FIFO in allocation order;     Murphi merge model; ``test=order`` (blank
+         older group that lost a read, and with               only the head retires, and a slot is         runs behind lost reads, pnl_ready low
+         the panel stalled the head slot was                  allocated only while fewer than              for 40 cycles); the R2 fault fails seven
+         reallocated before it was read.                      REORDER_DEPTH groups are unretired.          runs (verification plan, Section 4.1)
    R3    Depth chosen by cell count alone could     serious   REORDER_DEPTH is the depth nearest 31,000    Model rate at depths 12, 16 and 24
          give 12, where the rate may fall below               cells among those that sustain 3.0 with a    (``make model-rate``); FIGURE
          3.0.                                                 stated margin.                               sustained_rate of ``test=workload``
-   R4    One clock gate a slot reloaded words       serious   Each word of each slot has its own clock     Bench case with one port granted a cycle
-         that had landed a cycle earlier.                     gate, opened by that port's tag at t+4.      late, every word checked
+   R4    One clock gate a slot reloaded words       serious   Each word of each slot has its own clock     Open in part: late landings occur in
+         that had landed a cycle earlier.                     gate, opened by that port's tag at t+4.      every run and every word is checked, but
+                                                                                                           the R4 fault changes no port of this
+                                                                                                           design, so every run passes with it
+                                                                                                           (verification plan, Section 4.2)
    R5    An AHB transfer in the first cycle after   serious   fabric_rst_n is HRESETn, released            Bench runs ``test=fabric_reset`` (access
          fabric reset was answered by a slave                 synchronously, and used without a            in the first cycle after release) and
          still held in reset.                                 synchronizer.                                ``test=core_reset`` (1 to 8 cycles after)

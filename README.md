@@ -61,7 +61,7 @@ value and the run that produced it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Sustained rate, reference layout | >= 3.0 subpixels/cycle | 3.745 (bench, rows 24 to 71); 3.671 (model, all rows) | `signoff` bench and goals, run r7 |
+| Sustained rate, reference layout | >= 3.0 subpixels/cycle | 3.664 (bench, every row 0 to 71, row 7 slowest); 3.745 over rows 24 to 71 in run r7; 3.671 (model, all rows) | `signoff run --only lock,design,bench` at commit e4ce4d8; model: `make model-rate` |
 | Uncontended read to reorder slot | <= 5 cycles | 5, asserted in RTL on every grant | every bench run of `signoff`, run r7 |
 | Coverage, mutants | 90% lines and branches; 85% and 70% | 99.3% lines, 98.3% branches; mutants 96.7% and 90.0%, three survivors argued equivalent (`doc/verification.rst` 3.1) | `signoff`, run r7 |
 | Cell count (synthesis, no ABC buffers) | about 31,000 | 36,093 at REORDER_DEPTH 12 | `make synth`, run p10 |
