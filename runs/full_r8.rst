@@ -1,0 +1,132 @@
+.. ============================================================================
+.. full_r8.rst : make signoff from an empty folder, 160 um channels
+.. ============================================================================
+
+=========================================================
+Run r8: the whole level with 160 um pin channels
+=========================================================
+
+Run r8 is ``make signoff`` at twelve threads in an empty build folder, in a
+checkout of commit 0b7cb55. Its changes over run r7's flow address the open
+slew, capacitance and NW.b1 items (``doc/plan.rst``, Sections 1.2, 2.1 and
+3): 160 um pin channels, the macro-stage cut of the rows whose NWell faced
+an SRAM's pin-edge strip, Metal5 straps kept off the channels, repeaters on
+the clock trunk and on clock nets over 300 um, and a buffer tree on
+test_mode. Timing is at the slow corner (1.08 V, 125 C) for setup and at
+the fast corner for hold unless a corner is named.
+
+1 Attempts
+==========
+
+Two attempts were stopped before the one recorded here. The first, of
+commit 5f27996, was stopped in global placement to add the test_mode
+buffering. The second, of commit 91b8e45, let test_mode switch in the
+repair view of every stage. That timed core_rst_n through the reset
+synchronizer's test leg at the functional clock, which no sign-off mode
+does: after the tree, 942 setup endpoints failed, down to -5.49 ns, all of
+them recovery and SRAM-enable paths from core_rst_n. It was stopped at
+global route. Commit 0b7cb55 holds test_mode constant in the repair view
+and lifts it only for the tree stage's electrical repair. The synthesized
+netlist of all three is the same (36,093 cells without ABC buffers).
+
+2 Stages
+========
+
+The table below gives each stage's time and figures up to detailed routing.
+
+.. table:: Stage times and figures of run r8
+
+   ==================  =======  =================================================================
+   Stage               Minutes  Result
+   ==================  =======  =================================================================
+   synthesis           1        43,469 cells; 36,093 without ABC buffers; 12 macros
+   floorplan to scan   1        four channel rows cut along the pin edges of ring banks 0 and 2
+                                and descriptor macros 0 and 2 (NWell 0.665 and 0.785 um from
+                                the strip)
+   grid                3        62 Metal5 strap spans left out along the pin channels
+   global placement    3.5
+   detailed placement  18.5     placed setup -0.299 ns (57 endpoints), hold -0.028 ns (3)
+   clock trees         6.5      66 clock repeaters; after repair setup -0.015 ns (2 endpoints),
+                                hold +0.048 ns, 1.44% hold cells
+   global route        8        no overflow; before repair -1.346 ns (223), 298 slew pins,
+                                0 capacitance pins; after repair -0.147 ns (17), hold +0.049 ns
+   ==================  =======  =================================================================
+
+3 Placement
+===========
+
+The placed design meets the trial bound of -0.47 ns. Its worst path and the
+worst paths of the two loops that cannot be pipelined are listed below, from
+the placement report (``make place-timing``).
+
+.. table:: Worst placed paths, slow corner
+
+   =========================================  ===================================  ========
+   Path                                       Endpoint                             Slack
+   =========================================  ===================================  ========
+   u_arbiter.row_q[76] (worst of all)         u_queue.slot[11].landed_q[2]         -0.299
+   grant loop, u_arbiter.tag_bank[0]          u_arbiter.valid_q[6]                 +0.890
+   SRAM read, u_table_desc0 A_DOUT[11]        u_table_desc0.dout[11]               +1.170
+   =========================================  ===================================  ========
+
+The grant loop runs through 24 cells in 7.89 ns, about a third of it in
+fanout and wire buffers. The SRAM read stage is the macro's
+7.65 ns clock-to-output into a capture register beside the pin.
+
+4 Clock trees
+=============
+
+The register trees and the macro branch are reported by
+``flow/clock_report.tcl`` on the tree stage's database, with placement
+estimates. The repeaters were placed after the tree builder balanced the
+tree, and the skew on placement estimates is 1.37 ns at the slow corner
+(run r4: 0.48 ns without them; run h2: 1.32 ns with them).
+
+.. table:: Clock trees after the tree stage
+
+   ================  ======  =====  =============  ==========  =====
+   Tree              Corner  Sinks  Insertion, ns  Mean, ns    Skew
+   ================  ======  =====  =============  ==========  =====
+   core_clk regs     slow    10068  4.074 - 5.441  4.585       1.368
+   core_clk regs     fast    10068  1.847 - 2.439  2.072       0.593
+   fabric_clk regs   slow    174    1.192 - 1.336  1.278       0.144
+   fabric_clk regs   fast    174    0.524 - 0.585  0.561       0.061
+   core_clk macros   slow    12     4.002 - 4.248  n/a         0.246
+   core_clk macros   fast    12     1.786 - 1.932  n/a         0.146
+   ================  ======  =====  =============  ==========  =====
+
+The macro branch leads the capture registers by 0.196 to 0.916 ns at the
+slow corner (mean 0.498 ns) and 0.094 to 0.489 ns at the fast one (mean
+0.237 ns). On global-route parasitics the flow reads a lead of 0.925 ns.
+
+5 Global route
+==============
+
+The global route found no overflow. Against run r4, the wider channels took
+the slew pins before repair from 738 to 298 and the capacitance pins from
+47 to none, and the stage took 8 minutes in place of 71. Detailed routing
+began with setup at -0.147 ns on 17 endpoints.
+
+.. table:: Global route of runs r4 and r8
+
+   ==============================  ===========  ===========
+   Figure                          r4           r8
+   ==============================  ===========  ===========
+   overflow                        0            0
+   setup WNS before repair         -1.726       -1.346
+   failing setup endpoints         246          223
+   hold WNS before repair          -0.820       -0.068
+   slew pins before repair         738          298
+   capacitance pins before repair  47           0
+   setup WNS after repair          -0.662       -0.147
+   hold WNS after repair           -0.587       +0.049
+   slew pins after repair          973          342
+   hold cells, share of area       2.15%        1.55%
+   stage minutes                   71           8
+   ==============================  ===========  ===========
+
+6 Detailed route and later stages
+=================================
+
+Detailed routing is in progress; this record is completed with its figures,
+the ECO rounds and sign-off when they end.
