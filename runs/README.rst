@@ -60,7 +60,7 @@ utilization is standard cells and macros over the core.
    r6     r4 ECO database         ECO2 sign-off  -0.093 s    -0.093 s   +0.050 s   0         0 / 4      0    1.260 / 48.5%          eco_r5.rst
    e10    r6 ECO2 database        ECO3           -0.077 x    -0.077 x   +0.050 x   0         0          0    1.260 / 48.5%          eco_r5.rst
    r7     r6 ECO2 database        ECO3 sign-off  +0.171 s    0.000 s    +0.050 s   0         0 / 4      0    1.260 / 48.5%          eco_r5.rst
-   r8     160 um channels, 36,093  placed         -0.299      -6.227     -0.028     32.4% *   not run    n/a  n/a                    full_r8.rst
+   r8     160 um channels         placed         -0.299      -6.227     -0.028     32.4% *   not run    n/a  n/a                    full_r8.rst
    r8     r8 placed database      clock trees    -0.015      -0.017     +0.048     n/a       not run    n/a  1.218 / 48.0%          full_r8.rst
    r8     r8 tree database        global route   -0.147      -0.938     +0.049     0         not run    1    1.221 / 48.1%          full_r8.rst
    =====  ======================  =============  ==========  =========  =========  ========  =========  ===  =====================  ==========================
