@@ -31,16 +31,19 @@ worst). LVS, routing, antenna, static IR drop, power, equivalence,
 crossings, gate-level simulation, bench, coverage and mutants pass. Runs
 r4 and r6 ran at eight threads and run r7 at six.
 
-The flow has changed since run r7 (commit 5f27996): the pin channels are
-160 um in place of 100 um, the channel rows that faced an SRAM's pin-edge
-NWell are cut in the macro stage, the Metal5 straps stay off the channels,
-and the clock trunk and long clock nets get repeaters (`doc/plan.rst`,
-Sections 1.2, 2.1 and 3). These changes address the open slew,
-capacitance and NW.b1 items, and none of them has been through sign-off
-yet. Run r8, a `make signoff` of that commit from an empty build folder at
-twelve threads (the flow's default thread count from that commit, since
-the router's result depends on it), is the pass that judges them. Until
-its record lands, the figures below are run r7's.
+The flow has changed since run r7 (commits 5f27996 and 0b7cb55): the pin
+channels are 160 um in place of 100 um, the channel rows that faced an
+SRAM's pin-edge NWell are cut in the macro stage, the Metal5 straps stay off
+the channels, the clock trunk and long clock nets get repeaters, and
+test_mode gets a buffer tree (`doc/plan.rst`, Sections 1.2, 2.1 and 3).
+These changes address the open slew, capacitance and NW.b1 items. Run r8,
+a `make signoff` of commit 0b7cb55 from an empty build folder at twelve
+threads (the flow's default thread count from commit 5f27996, since the
+router's result depends on it), is the pass that judges them. Through
+global route it found no overflow, 298 slew pins and no capacitance pin
+before repair, against 738 and 47 in run r4, and it entered detailed
+routing at -0.147 ns (`runs/full_r8.rst`). Until its sign-off lands, the
+figures below are run r7's.
 
 The open items are 573 slew pins on long nets at the slow corner, 48 SRAM
 inputs over their fast-corner slew limit, 5 capture-register outputs over
