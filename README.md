@@ -85,6 +85,23 @@ value and the run that produced it.
 | Outline | 1.5 times as tall as wide | 2,510 x 3,765 um now; 2,470 x 3,705 um at 50% from the routed areas | areas of run r7, derived in `doc/plan.rst`, Section 1.1.1 |
 | Production ECO | hold 60 ps, slew 0.8 ns, within allowance | not started | open |
 
+## Known limits
+
+- The fault of review finding R4 (one clock gate a reorder slot) changes no
+  port of this design, so every bench run passes with it, although late
+  landings occur in every run (`doc/verification.rst`, Section 4.2).
+- bist_fail = 1 is never reached, since no fault can be placed in a macro
+  from the ports (`doc/verification.rst`, Section 3).
+- A table read dropped by a fabric reset answers the next access after the
+  release when the core_clk period is 16 ns or more with fabric_clk at
+  13.333 ns (`doc/verification.rst`, Section 3.1). The requirements give the
+  core clock only at 106 MHz, where this cannot happen.
+- Synthesis infers no clock gates. The 151 gates are instantiated in the RTL,
+  and 1,709 enable flops are fed back through multiplexers (`doc/plan.rst`,
+  Section 2.1).
+- The model and the depth study were committed after the first full RTL
+  (`doc/model.rst`, Section 2.3).
+
 ## Tools
 
 The project needs the machine's installed tools: `signoff` (the project's
