@@ -125,8 +125,40 @@ began with setup at -0.147 ns on 17 endpoints.
    stage minutes                   71           8
    ==============================  ===========  ===========
 
-6 Detailed route and later stages
-=================================
+6 Detailed route
+================
 
-Detailed routing is in progress; this record is completed with its figures,
-the ECO rounds and sign-off when they end.
+Detailed routing took 80 minutes at twelve threads (run r4: 110 at eight).
+The first route went from 31,305 markers to none in 13 iterations. Three
+antenna passes followed, of 121, 19 and 3 nets, each ending with no marker,
+and the stage ended with no marker and no antenna fault.
+
+7 First ECO round
+=================
+
+Extracted as sign-off extracts, the routed database read -0.324 ns setup at
+12 endpoints and -0.135 ns hold at the fast corner, with 1,150 slew pins and
+no capacitance pin, against -0.629 ns, -0.108 ns, 1,723 and 45 in run r4.
+The repair found 620 slew misses (314 buffers in 475 nets, 393 resized
+cells), repaired setup to +0.108 ns with 55 resized cells and 23 pin swaps,
+and hold to +0.050 ns with 50 hold cells; 211 capture registers were
+resized. 2,022 nets were rerouted, with no overflow in the incremental
+global route.
+
+.. table:: Routed database before the first ECO round, runs r4 and r8
+
+   ==============================  ===========  ===========
+   Figure                          r4           r8
+   ==============================  ===========  ===========
+   setup WNS, slow (endpoints)     -0.629 (9)   -0.324 (12)
+   setup TNS, slow                 -1.564       -1.919
+   hold WNS, fast (endpoints)      -0.108 (19)  -0.135 (2)
+   slew pins                       1,723        1,150
+   capacitance pins                45           0
+   hold cells, share of area       2.15%        1.55%
+   ==============================  ===========  ===========
+
+The reroute of the 2,022 nets converges more slowly than run r4's: 16,788
+markers after its first iteration, 392 after its ninth, about eight minutes
+an iteration at twelve threads. This record is completed with the rest of
+the round, the later rounds and sign-off when they end.
