@@ -158,6 +158,15 @@ global route.
    hold cells, share of area       2.15%        1.55%
    ==============================  ===========  ===========
 
+The 1,150 slew pins before the repair lie on 414 nets, whose routes run a
+median 1.1 times their pin span and at most 2.8 times (run r7's final
+database: 2.4 times on average for the capture-register outputs, up to 7.3).
+The router no longer takes them around the macro columns. They are long
+nets from weak drivers: 124 wire repeaters, 104 capture-register outputs,
+64 fanout buffers and 122 logic cells, 65 of them sg13g2_o21ai_1 (a
+diagnostic script on the routed database and the round's extraction, not
+committed).
+
 The reroute of the 2,022 nets converges more slowly than run r4's: 16,788
 markers after its first iteration, 392 after its ninth, about eight minutes
 an iteration at twelve threads. This record is completed with the rest of
