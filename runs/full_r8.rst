@@ -167,7 +167,11 @@ nets from weak drivers: 124 wire repeaters, 104 capture-register outputs,
 diagnostic script on the routed database and the round's extraction, not
 committed).
 
-The reroute of the 2,022 nets converges more slowly than run r4's: 16,788
-markers after its first iteration, 392 after its ninth, about eight minutes
-an iteration at twelve threads. This record is completed with the rest of
-the round, the later rounds and sign-off when they end.
+The reroute of the 2,022 nets converged more slowly than run r4's: 16,788
+markers after its first iteration, 392 after its ninth (about eight minutes
+an iteration at twelve threads), 7 shorts from the 14th to the 19th, and
+none after the 20th and last iteration that the round allows. Its first
+antenna pass then found 83 nets, and their reroute had 124 markers left
+after five iterations when this record was written, 120 minutes into the
+round. This record is completed with the rest of the round, the later rounds
+and sign-off when they end.

@@ -42,8 +42,13 @@ threads (the flow's default thread count from commit 5f27996, since the
 router's result depends on it), is the pass that judges them. Through
 global route it found no overflow, 298 slew pins and no capacitance pin
 before repair, against 738 and 47 in run r4, and it entered detailed
-routing at -0.147 ns (`runs/full_r8.rst`). Until its sign-off lands, the
-figures below are run r7's.
+routing at -0.147 ns. Detailed routing ended clean, and on sign-off's
+parasitics the routed database read -0.324 ns setup, -0.135 ns hold,
+1,150 slew pins on nets that now run a median 1.1 times their pin span
+(run r7: up to 7.3 times), and no capacitance pin. The first ECO round
+repaired to +0.108 ns by its own estimate and is rerouting 2,022 nets
+(`runs/full_r8.rst`). Until its sign-off lands, the figures below are run
+r7's.
 
 The open items are 573 slew pins on long nets at the slow corner, 48 SRAM
 inputs over their fast-corner slew limit, 5 capture-register outputs over
