@@ -71,8 +71,8 @@ value and the run that produced it.
 |---|---|---|---|
 | Sustained rate, reference layout | >= 3.0 subpixels/cycle | 3.664 (bench, every row 0 to 71, row 7 slowest); 3.745 over rows 24 to 71 in run r7; 3.671 (model, all rows) | `signoff run --only lock,design,bench` at commit e4ce4d8; model: `make model-rate` |
 | Uncontended read to reorder slot | <= 5 cycles | 5, asserted in RTL on every grant | every bench run of `signoff`, run r7 |
-| Coverage, mutants | 90% lines and branches; 85% and 70% | 99.3% lines, 98.3% branches; mutants 96.7% and 90.0%, three survivors argued equivalent (`doc/verification.rst` 3.1) | `signoff`, run r7 |
-| Cell count (synthesis, no ABC buffers) | about 31,000 | 36,093 at REORDER_DEPTH 12 | `make synth`, run p10 |
+| Coverage, mutants | 90% lines and branches; 85% and 70% | 99.3% lines, 98.3% branches; mutants 96.7% and 90.0%, three survivors argued equivalent (`doc/verification.rst` 3.1) | `signoff`, run r7; the same with the bench of commit e4ce4d8 (`signoff run --only lock,design,bench,coverage,mutants`) |
+| Cell count (synthesis, no ABC buffers) | about 31,000 | 36,093 at REORDER_DEPTH 12 (40,971 at 16, 50,262 at 24) | `make synth`, runs p10 and r8; depths 16 and 24 with the parameter changed (`doc/model.rst`, Section 2.3) |
 | Setup, core_clk 9.434 ns, slow, 5% OCV | WNS >= 0 | +0.171 ns (head select to blend stage 1); -0.093 ns in run r6, -0.403 ns in run r4 | `signoff`, run r7 |
 | Hold, every mode and corner | >= 0 | +0.050 ns worst (fast) | `signoff`, run r7 |
 | Macro clock lead over the registers | about 0.5 ns | 0.37 to 0.94 ns slow (mean 0.64), final database | clock report, run r4 |
