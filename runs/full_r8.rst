@@ -70,7 +70,12 @@ the placement report (``make place-timing``).
    =========================================  ===================================  ========
 
 The grant loop runs through 24 cells in 7.89 ns, about a third of it in
-fanout and wire buffers. The SRAM read stage is the macro's
+fanout and wire buffers.
+
+On the placed database the placed-design checks (``make check-placed``, both
+modes), the floorplan check (``make check-floorplan``: six 160 um channels,
+eight chains, pins, keep-outs) and ``signoff run --early`` pass; the early
+run timed 43,802 endpoints with 22 exceptions. The SRAM read stage is the macro's
 7.65 ns clock-to-output into a capture register beside the pin.
 
 4 Clock trees
