@@ -176,7 +176,12 @@ The reroute of the 2,022 nets converged more slowly than run r4's: 16,788
 markers after its first iteration, 392 after its ninth (about eight minutes
 an iteration at twelve threads), 7 shorts from the 14th to the 19th, and
 none after the 20th and last iteration that the round allows. Its first
-antenna pass then found 83 nets, and their reroute had 124 markers left
-after five iterations when this record was written, 120 minutes into the
-round. This record is completed with the rest of the round, the later rounds
-and sign-off when they end.
+antenna pass found 83 nets. Their reroute stood at 70 markers from the 10th
+to the 12th iteration, 48 of them Metal2 to Metal5 shorts and spacing faults
+at the east mouth of ring pair A's channel (x 1,650 to 1,700 um, y 2,250 to
+2,300 um, beside ring bank 3's pin edge) and 20 at the west mouth of the
+table channel beside descriptor macro 0's pin edge, and the stubborn-tile
+passes of the 12th to 14th iterations cleared them. The second antenna pass
+found 9 nets and was under way when this record was written, 165 minutes
+into the round. This record is completed with the rest of the round, the
+later rounds and sign-off when they end.
