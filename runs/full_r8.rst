@@ -182,6 +182,22 @@ at the east mouth of ring pair A's channel (x 1,650 to 1,700 um, y 2,250 to
 2,300 um, beside ring bank 3's pin edge) and 20 at the west mouth of the
 table channel beside descriptor macro 0's pin edge, and the stubborn-tile
 passes of the 12th to 14th iterations cleared them. The second antenna pass
-found 9 nets and was under way when this record was written, 165 minutes
-into the round. This record is completed with the rest of the round, the
-later rounds and sign-off when they end.
+found 9 nets and ended clean, and the round ended after 178 minutes with no
+marker and no antenna fault.
+
+.. table:: First ECO round of runs r4 and r8, final extraction
+
+   ==============================  ===========  ===========
+   Figure                          r4           r8
+   ==============================  ===========  ===========
+   setup WNS, slow (endpoints)     -0.403 (17)  -0.128 (5)
+   setup TNS, slow                 -2.516       -0.410
+   hold WNS, fast                  +0.048       +0.049
+   slew pins                       573          45
+   capacitance pins                5            0
+   hold cells, share of area       2.22%        1.61%
+   utilization                     48.5%        48.2%
+   round minutes                   123          178
+   ==============================  ===========  ===========
+
+The second and third rounds (setup and hold), fill, GDS and sign-off follow.

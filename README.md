@@ -46,11 +46,11 @@ routing at -0.147 ns. Detailed routing ended clean, and on sign-off's
 parasitics the routed database read -0.324 ns setup, -0.135 ns hold,
 1,150 slew pins on nets that now run a median 1.1 times their pin span
 (run r7: up to 7.3 times), and no capacitance pin. The first ECO round
-repaired to +0.108 ns by its own estimate, rerouted 2,022 nets clean in 20
-iterations, and its first antenna pass (83 nets) ended clean as well; its
-second antenna pass, the second and third rounds, fill, GDS and sign-off were
-still running at this commit (`runs/full_r8.rst`). The figures below are run
-r7's.
+ended clean after 178 minutes, and its own extraction read -0.128 ns setup
+at 5 endpoints, +0.049 ns hold, 45 slew pins and no capacitance pin (run
+r4 after the same round: -0.403 ns, 573 and 5). The second and third rounds,
+fill, GDS and sign-off were still running at this commit
+(`runs/full_r8.rst`). The figures below are run r7's.
 
 The open items are 573 slew pins on long nets at the slow corner, 48 SRAM
 inputs over their fast-corner slew limit, 5 capture-register outputs over
