@@ -182,7 +182,7 @@ at the east mouth of ring pair A's channel (x 1,650 to 1,700 um, y 2,250 to
 2,300 um, beside ring bank 3's pin edge) and 20 at the west mouth of the
 table channel beside descriptor macro 0's pin edge, and the stubborn-tile
 passes of the 12th to 14th iterations cleared them. The second antenna pass
-found 9 nets and ended clean, and the round ended after 178 minutes with no
+found 9 nets and ended clean, and the round ended after 171 minutes with no
 marker and no antenna fault.
 
 .. table:: First ECO round of runs r4 and r8, final extraction
@@ -197,7 +197,17 @@ marker and no antenna fault.
    capacitance pins                5            0
    hold cells, share of area       2.22%        1.61%
    utilization                     48.5%        48.2%
-   round minutes                   123          178
+   round minutes                   123          171
    ==============================  ===========  ===========
 
-The second and third rounds (setup and hold), fill, GDS and sign-off follow.
+8 Second and third ECO rounds
+=============================
+
+The second round found no hold cell on a failing setup path, repaired setup
+from -0.128 ns (5 endpoints) to -0.043 ns (1), rerouted 31 nets in 9
+minutes, and ended with no marker. The third round repaired the last
+endpoint and rerouted 67 nets in 7 minutes. Its own extraction reads
++0.222 ns setup at the slow corner, +0.050 ns hold at the fast one, 47 slew
+pins and no capacitance pin, with hold cells at 1.61% of cell area.
+
+Fill, GDS and sign-off follow.

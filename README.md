@@ -46,10 +46,11 @@ routing at -0.147 ns. Detailed routing ended clean, and on sign-off's
 parasitics the routed database read -0.324 ns setup, -0.135 ns hold,
 1,150 slew pins on nets that now run a median 1.1 times their pin span
 (run r7: up to 7.3 times), and no capacitance pin. The first ECO round
-ended clean after 178 minutes, and its own extraction read -0.128 ns setup
+ended clean after 171 minutes, and its own extraction read -0.128 ns setup
 at 5 endpoints, +0.049 ns hold, 45 slew pins and no capacitance pin (run
-r4 after the same round: -0.403 ns, 573 and 5). The second and third rounds,
-fill, GDS and sign-off were still running at this commit
+r4 after the same round: -0.403 ns, 573 and 5). After the second and third
+rounds the flow's extraction reads +0.222 ns setup and +0.050 ns hold, with
+47 slew pins. Fill, GDS and sign-off were still running at this commit
 (`runs/full_r8.rst`). The figures below are run r7's.
 
 The open items are 573 slew pins on long nets at the slow corner, 48 SRAM
