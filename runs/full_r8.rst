@@ -210,4 +210,75 @@ endpoint and rerouted 67 nets in 7 minutes. Its own extraction reads
 +0.222 ns setup at the slow corner, +0.050 ns hold at the fast one, 47 slew
 pins and no capacitance pin, with hold cells at 1.61% of cell area.
 
-Fill, GDS and sign-off follow.
+9 Sign-off
+==========
+
+Fill, views and GDS took 3 minutes, and ``signoff run signoff/pxm.toml -j 12``
+on the final database took 38 minutes, most of it in DRC
+(``runs/signoff_r8.txt``). The verdict was SIGNOFF FAIL with 28 checks
+passed, and every failure but one slew item was a row of the pending list or
+of the record that run r8 had made stale:
+
+- drc: the kit's deck found no marker. The check failed only on the NW.b1
+  row of the pending list, which named run r7's four markers.
+- electrical: no capacitance miss at any corner, so the capacitance row
+  failed as stale. Slew passes at the typical and fast corners (run r7: 108
+  pins, and 48 SRAM inputs at the fast corner) and misses at 47 pins at the
+  slow corner, worst 1.438 ns, in both modes.
+- record: runs/signoff.csv holds run r7's figures, and run r8's cell area
+  (1.2305 mm2) and wire length (6.197 m) lie outside their tolerance.
+
+The pending list was brought to run r8's misses after the run (the two slow
+slew items alone). Sign-off was not run again with it, so the OPEN verdict
+that it would give has not been seen. The bench of this checkout is the one
+before commit e4ce4d8, so its rate figure is 3.745 over rows 24 to 71.
+
+.. table:: Sign-off of runs r7 and r8
+
+   ==============================  ===========  ===========
+   Figure                          r7           r8
+   ==============================  ===========  ===========
+   verdict                         OPEN         FAIL (stale rows)
+   checks passed                   28           28
+   setup WNS, slow (ns)            +0.171       +0.222
+   hold WNS, fast (ns)             +0.050       +0.050
+   slew pins, slow / typ / fast    573/108/48   47/0/0
+   capacitance pins                5            0
+   DRC markers (NW.b1)             4            0
+   cell area (mm2)                 1.2599       1.2305
+   utilization                     48.48%       48.16%
+   hold cells, share of area       2.23%        1.61%
+   power, workload (mW)            59.76        59.75
+   static IR drop                  0.06%        0.05%
+   register clock skew, slow (ns)  0.974        1.438
+   ==============================  ===========  ===========
+
+.. table:: Run r8 sign-off timing by mode and corner (ns)
+
+   =====  ======  =========  =========  =========  =========  =========
+   Mode   Corner  Setup WNS  Setup TNS  Hold WNS   Hold TNS   Endpoints
+   =====  ======  =========  =========  =========  =========  =========
+   func   slow    +0.222     0          +0.175     0          22,715
+   func   typ     +2.218     0          +0.101     0          22,715
+   func   fast    +3.000     0          +0.050     0          22,715
+   shift  slow    +1.139     0          +0.175     0          21,819
+   shift  typ     +4.526     0          +0.101     0          21,819
+   shift  fast    +6.426     0          +0.050     0          21,819
+   =====  ======  =========  =========  =========  =========  =========
+
+The worst setup path runs from u_queue.head_q[8] to u_blend.s1_b_q[4]
+(+0.222 ns, func, slow), and the worst hold paths run between reorder slot
+words, such as u_queue.slot[1].word[2].word_q[18] to
+u_queue.slot[2].word[2].word_q[58] (+0.050 ns, fast). The 47 slew pins lie
+on about 22 nets driven by weak cells: sg13g2_buf_1 fanout buffers with
+eight loads, sg13g2_o21ai_1 cells at SRAM data inputs, sg13g2_buf_2
+repeaters and capture registers driving about 700 um, routed 1.0 to 2.5
+times their pin span. The own checks (scan shift through all eight chains,
+four-state simulation, utilization 48.16%, hold cells 1.61%, TopMetal2)
+pass. The stricter antenna deck was not run on this GDS.
+
+.. figure:: pxm_routed_r8.png
+   :width: 300
+
+   Run r8's routed layout: SRAM columns at the west and east edges with
+   160 um pin channels, logic in the spine and the north band.

@@ -8,7 +8,7 @@ cut-out, four subpixels a beat. A row table and up to 3,072 run descriptors,
 written over AHB-Lite, describe the mapping. The block is one flat level,
 `pxm`, in IHP SG13G2 at 106 MHz, with twelve 1024x64 single-port SRAMs.
 
-<img src="runs/pxm_routed_r7.png" width="240" alt="routed pxm, run r7: SRAM columns at the west and east edges, logic in the spine and north band">
+<img src="runs/pxm_routed_r8.png" width="240" alt="routed pxm, run r8: SRAM columns at the west and east edges with 160 um pin channels, logic in the spine and north band">
 
 ## Status
 
@@ -18,54 +18,26 @@ through clock trees, global and detailed route, three ECO rounds that repair
 on sign-off's parasitics, fill and GDS, then runs every `signoff` check and
 the project's own checks.
 
-The run of record is run r7 (`runs/eco_r5.rst`): `make signoff` of commit
-e79842c, in a copy of the build folder of run r6, which in turn began as a
-copy of run r4's (`runs/full_r4.rst`, the first `make signoff` from an empty
-folder). Every stage up to the first ECO round is run r4's, taken over by
-its content stamp; run r6 added the second ECO round and run r7 the third,
-fill, GDS and sign-off. Verdict: **SIGNOFF OPEN**, 28 checks passed, open
-(every miss on `signoff/pending`): drc and electrical; the record was
-written to `runs/signoff.csv`. Setup passes at every corner and mode
-(+0.171 ns worst at the slow corner), and hold passes everywhere (+0.050 ns
-worst). LVS, routing, antenna, static IR drop, power, equivalence,
-crossings, gate-level simulation, bench, coverage and mutants pass. Runs
-r4 and r6 ran at eight threads and run r7 at six.
+The run of record is run r8 (`runs/full_r8.rst`): `make signoff` of commit
+0b7cb55 from an empty build folder at twelve threads, the flow's default
+thread count. Against run r7 (`runs/eco_r5.rst`, built on run r4's stages)
+its flow has 160 um pin channels, the macro-stage cut of the channel rows
+that faced an SRAM's pin-edge NWell, Metal5 straps kept off the channels,
+repeaters on long clock nets and a buffer tree on test_mode
+(`doc/plan.rst`, Sections 1.2, 2.1 and 3). The flow at this commit is the
+one of run r8.
 
-The flow has changed since run r7 (commits 5f27996 and 0b7cb55): the pin
-channels are 160 um in place of 100 um, the channel rows that faced an
-SRAM's pin-edge NWell are cut in the macro stage, the Metal5 straps stay off
-the channels, the clock trunk and long clock nets get repeaters, and
-test_mode gets a buffer tree (`doc/plan.rst`, Sections 1.2, 2.1 and 3).
-These changes address the open slew, capacitance and NW.b1 items. Run r8,
-a `make signoff` of commit 0b7cb55 from an empty build folder at twelve
-threads (the flow's default thread count from commit 5f27996, since the
-router's result depends on it), is the pass that judges them. Through
-global route it found no overflow, 298 slew pins and no capacitance pin
-before repair, against 738 and 47 in run r4, and it entered detailed
-routing at -0.147 ns. Detailed routing ended clean, and on sign-off's
-parasitics the routed database read -0.324 ns setup, -0.135 ns hold,
-1,150 slew pins on nets that now run a median 1.1 times their pin span
-(run r7: up to 7.3 times), and no capacitance pin. The first ECO round
-ended clean after 171 minutes, and its own extraction read -0.128 ns setup
-at 5 endpoints, +0.049 ns hold, 45 slew pins and no capacitance pin (run
-r4 after the same round: -0.403 ns, 573 and 5). After the second and third
-rounds the flow's extraction reads +0.222 ns setup and +0.050 ns hold, with
-47 slew pins. Fill, GDS and sign-off were still running at this commit
-(`runs/full_r8.rst`). The figures below are run r7's.
-
-The open items are 573 slew pins on long nets at the slow corner, 48 SRAM
-inputs over their fast-corner slew limit, 5 capture-register outputs over
-300 fF, and 4 NW.b1 markers. The slew and capacitance misses are nets that
-the router takes around the macro columns at full channel mouths;
-repairing them in the second ECO round (run r5) rerouted 326 nets, and the
-router did not converge at the mouth of the descriptor channel. The NW.b1
-markers are the four channel rows whose NWell faces the continuous NWell
-strip that the SRAM draws just outside its pin edge. A macro-stage cut of
-those rows was placed (run p11, commit 3fe183f) but is not in the flow of
-the run of record, since it needs a full pass. Setup closed once the second
-ECO round replaced a 0.65 ns hold cell at the head register's output, which
-no hold check needed on the routed design, and the third repaired the last
-endpoint to a 0.3 ns margin (run r6 read -0.093 ns at one endpoint).
+Verdict: **SIGNOFF FAIL**, 28 checks passed. Setup passes in every mode and
+corner (+0.222 ns worst), hold passes (+0.050 ns), the kit's DRC finds no
+marker, LVS, routing, antenna, IR drop, power, equivalence, crossings,
+gate-level simulation, bench, coverage and mutants pass, and so do the own
+checks. Three checks failed: drc and electrical on pending rows for run r7's
+NW.b1 and capacitance misses, which run r8 no longer has, and record,
+because `runs/signoff.csv` holds run r7's cell area and wire length. The one
+real miss is 47 pins over the 1.2 ns slew limit at the slow corner (worst
+1.438 ns), on about 22 nets with weak drivers. The pending list now holds
+those two slow slew items only; sign-off has not been run again with it, so
+the OPEN verdict it would give has not been seen.
 
 The table below gives each target of the requirements against its measured
 value and the run that produced it.
@@ -73,23 +45,23 @@ value and the run that produced it.
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Sustained rate, reference layout | >= 3.0 subpixels/cycle | 3.664 (bench, every row 0 to 71, row 7 slowest); 3.745 over rows 24 to 71 in run r7; 3.671 (model, all rows) | `signoff run --only lock,design,bench` at commit e4ce4d8; model: `make model-rate` |
-| Uncontended read to reorder slot | <= 5 cycles | 5, asserted in RTL on every grant | every bench run of `signoff`, run r7 |
+| Uncontended read to reorder slot | <= 5 cycles | 5, asserted in RTL on every grant | every bench run of `signoff`, run r8 |
 | Coverage, mutants | 90% lines and branches; 85% and 70% | 99.3% lines, 98.3% branches; mutants 96.7% and 90.0%, three survivors argued equivalent (`doc/verification.rst` 3.1) | `signoff`, run r7; the same with the bench of commit e4ce4d8 (`signoff run --only lock,design,bench,coverage,mutants`) |
 | Cell count (synthesis, no ABC buffers) | about 31,000 | 36,093 at REORDER_DEPTH 12 (40,971 at 16, 50,262 at 24) | `make synth`, runs p10 and r8; depths 16 and 24 with the parameter changed (`doc/model.rst`, Section 2.3) |
-| Setup, core_clk 9.434 ns, slow, 5% OCV | WNS >= 0 | +0.171 ns (head select to blend stage 1); -0.093 ns in run r6, -0.403 ns in run r4 | `signoff`, run r7 |
-| Hold, every mode and corner | >= 0 | +0.050 ns worst (fast) | `signoff`, run r7 |
-| Macro clock lead over the registers | about 0.5 ns | 0.37 to 0.94 ns slow (mean 0.64), final database | clock report, run r4 |
-| Register clock skew, core_clk | as low as practical | 0.974 ns slow (sign-off, run r7); 1.85 ns on global-route parasitics (run r4) | `signoff` and clock reports |
-| Router markers, antennas | 0, 0 | 0 and 0 after each ECO round; stricter antenna deck run by hand on the GDS: 3 gates at 200.2 to 209.0, under 220 | `signoff` routing and antenna, run r7; `runs/eco_r5.rst` |
-| DRC (kit deck) | 0 | 4 NW.b1 markers (132 in runs r3 to e3) | `signoff`, run r7 |
-| LVS | clean | pass | `signoff`, run r7 |
-| Max transition | 1.2 ns base | 573 pins over at the slow corner; 48 SRAM inputs over 0.38 ns at the fast corner | `signoff`, run r7 |
-| Clock slew | 150 ps (typical) | pass | `signoff`, run r7 |
-| Static IR drop | <= 3% a rail | 0.06% (pass) | `signoff`, run r7 |
-| Power, workload | reported | 59.8 mW (typical) | `signoff`, run r7 |
-| Hold buffers | < 6% of cell area (base) | 2.23% | own check, run r7 |
-| Utilization, routed | 50% +/- 2 points | 48.48% | own check, run r7 |
-| Scan chains, reset X, TopMetal2 | pass | pass, pass, pass | own checks, run r7 |
+| Setup, core_clk 9.434 ns, slow, 5% OCV | WNS >= 0 | +0.222 ns (head select to blend stage 1); +0.171 ns in run r7 | `signoff`, run r8 |
+| Hold, every mode and corner | >= 0 | +0.050 ns worst (fast) | `signoff`, run r8 |
+| Macro clock lead over the registers | about 0.5 ns | 0.20 to 0.92 ns slow (mean 0.50) after the tree | clock report, run r8 |
+| Register clock skew, core_clk | as low as practical | 1.438 ns slow (sign-off); 1.368 ns on placement estimates after the tree | `signoff` and clock reports, run r8 |
+| Router markers, antennas | 0, 0 | 0 and 0 after each ECO round; the stricter antenna deck was run by hand on runs r4 and r7 only (3 gates at 200.2 to 209.0, under 220) | `signoff` routing and antenna, run r8; `runs/eco_r5.rst` |
+| DRC (kit deck) | 0 | 0 (4 NW.b1 markers in runs r4 to r7) | `signoff`, run r8 |
+| LVS | clean | pass | `signoff`, run r8 |
+| Max transition | 1.2 ns base | 47 pins over at the slow corner (worst 1.438 ns); typical and fast corners pass (run r7: 573, 108 and 48) | `signoff`, run r8 |
+| Clock slew | 150 ps (typical) | pass | `signoff`, run r8 |
+| Static IR drop | <= 3% a rail | 0.05% (pass) | `signoff`, run r8 |
+| Power, workload | reported | 59.75 mW (typical) | `signoff`, run r8 |
+| Hold buffers | < 6% of cell area (base) | 1.61% | own check, run r8 |
+| Utilization, routed | 50% +/- 2 points | 48.16% | own check, run r8 |
+| Scan chains, reset X, TopMetal2 | pass | pass, pass, pass | own checks, run r8 |
 | Outline | 1.5 times as tall as wide | 2,510 x 3,765 um now; 2,470 x 3,705 um at 50% from the routed areas | areas of run r7, derived in `doc/plan.rst`, Section 1.1.1 |
 | Production ECO | hold 60 ps, slew 0.8 ns, within allowance | not started | open |
 
