@@ -61,6 +61,12 @@ Rounded to 10 um, the outline at 50% is 2,470 x 3,705 um (core 2,420.08 x
 3,655.08 um, 8.846 mm2, 50.0%). The block keeps its 2,510 x 3,765 um
 outline, at 48.5% (run r7), inside the 48% to 52% of the requirements.
 
+Run r8, with 160 um channels and fewer repair cells, ends with 1.2305 mm2
+of standard cells, so cells and macros take 4.397 mm2 and the core needs
+8.795 mm2 at 50%. The equation gives W = 2,463.0 um and a height of
+3,694.6 um, and rounded down to 10 um the outline at 50% is 2,460 x
+3,690 um (50.1%). The block keeps 2,510 x 3,765 um, at 48.2% (run r8).
+
 1.2 Regions
 -----------
 

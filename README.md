@@ -62,7 +62,7 @@ value and the run that produced it.
 | Hold buffers | < 6% of cell area (base) | 1.61% | own check, run r8 |
 | Utilization, routed | 50% +/- 2 points | 48.16% | own check, run r8 |
 | Scan chains, reset X, TopMetal2 | pass | pass, pass, pass | own checks, run r8 |
-| Outline | 1.5 times as tall as wide | 2,510 x 3,765 um now; 2,470 x 3,705 um at 50% from the routed areas | areas of run r7, derived in `doc/plan.rst`, Section 1.1.1 |
+| Outline | 1.5 times as tall as wide | 2,510 x 3,765 um now; 2,460 x 3,690 um at 50% from the routed areas (2,470 x 3,705 um from run r7's) | areas of run r8, derived in `doc/plan.rst`, Section 1.1.1 |
 | Production ECO | hold 60 ps, slew 0.8 ns, within allowance | not started | open |
 
 ## Known limits
