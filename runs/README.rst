@@ -65,7 +65,7 @@ utilization is standard cells and macros over the core.
    r8     r8 tree database        global route   -0.147      -0.938     +0.049     0         not run    1    1.221 / 48.1%          full_r8.rst
    r8     r8 route database       detail route   -0.324 x    -1.919 x   -0.135 x   0         0          0    1.222 / 48.1%          full_r8.rst
    r8     r8 route database       ECO1           -0.128 e    -0.410 e   +0.049 e   0         0          0    1.230 / 48.2%          full_r8.rst
-   r8     r8 ECO1 database        ECO3 sign-off  +0.222 s    0.000 s    +0.050 s   0         0 / 0      0    1.231 / 48.2%          full_r8.rst
+   r8     r8 ECO1 database        ECO3 sign-off  +0.222 s    0.000 s    +0.050 s   0         0 / 0      0    1.230 / 48.2%          full_r8.rst
    =====  ======================  =============  ==========  =========  =========  ========  =========  ===  =====================  ==========================
 
 The DRC column of the detailed route gives the router's markers after its

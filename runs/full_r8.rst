@@ -228,18 +228,23 @@ of the record that run r8 had made stale:
 - record: runs/signoff.csv holds run r7's figures, and run r8's cell area
   (1.2305 mm2) and wire length (6.197 m) lie outside their tolerance.
 
-The pending list was brought to run r8's misses after the run (the two slow
-slew items alone). Sign-off was not run again with it, so the OPEN verdict
-that it would give has not been seen. The bench of this checkout is the one
-before commit e4ce4d8, so its rate figure is 3.745 over rows 24 to 71.
+The bench of that checkout is the one before commit e4ce4d8, so its rate
+figure is 3.745 over rows 24 to 71. The pending list was then brought to run
+r8's misses (the two slow slew items alone), and ``make signoff
+SIGNOFF_FLAGS=--record`` of commit a33fca7, whose flow files equal those of
+0b7cb55, ran sign-off again on the same final database without rebuilding a
+stage (``runs/signoff_r8.txt``). It returned SIGNOFF OPEN with 29 checks
+passed and electrical open, wrote ``runs/signoff.csv``, and gave the same
+timing, slew and power figures, with the bench at 3.664 over rows 0 to 71.
+The own checks passed again.
 
 .. table:: Sign-off of runs r7 and r8
 
    ==============================  ===========  ===========
    Figure                          r7           r8
    ==============================  ===========  ===========
-   verdict                         OPEN         FAIL (stale rows)
-   checks passed                   28           28
+   verdict                         OPEN         OPEN (second run)
+   checks passed                   28           29
    setup WNS, slow (ns)            +0.171       +0.222
    hold WNS, fast (ns)             +0.050       +0.050
    slew pins, slow / typ / fast    573/108/48   47/0/0

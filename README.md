@@ -27,24 +27,24 @@ repeaters on long clock nets and a buffer tree on test_mode
 (`doc/plan.rst`, Sections 1.2, 2.1 and 3). The flow at this commit is the
 one of run r8.
 
-Verdict: **SIGNOFF FAIL**, 28 checks passed. Setup passes in every mode and
-corner (+0.222 ns worst), hold passes (+0.050 ns), the kit's DRC finds no
-marker, LVS, routing, antenna, IR drop, power, equivalence, crossings,
-gate-level simulation, bench, coverage and mutants pass, and so do the own
-checks. Three checks failed: drc and electrical on pending rows for run r7's
-NW.b1 and capacitance misses, which run r8 no longer has, and record,
-because `runs/signoff.csv` holds run r7's cell area and wire length. The one
-real miss is 47 pins over the 1.2 ns slew limit at the slow corner (worst
-1.438 ns), on about 22 nets with weak drivers. The pending list now holds
-those two slow slew items only; sign-off has not been run again with it, so
-the OPEN verdict it would give has not been seen.
+Verdict: **SIGNOFF OPEN**, 29 checks passed, electrical open on the pending
+list (`runs/signoff_r8.txt`, the second sign-off of run r8's final
+database, which also wrote `runs/signoff.csv`). Setup passes in every mode
+and corner (+0.222 ns worst), hold passes (+0.050 ns), the kit's DRC finds
+no marker, and LVS, routing, antenna, IR drop, power, equivalence,
+crossings, gate-level simulation, bench, coverage and mutants pass, as do
+the own checks. The one open item is 47 pins over the 1.2 ns slew limit at
+the slow corner (worst 1.438 ns), on about 22 nets with weak drivers. The
+first sign-off of the same database had returned SIGNOFF FAIL, since the
+pending list still named run r7's NW.b1 and capacitance misses, which run
+r8 no longer has, and `runs/signoff.csv` still held run r7's figures.
 
 The table below gives each target of the requirements against its measured
 value and the run that produced it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Sustained rate, reference layout | >= 3.0 subpixels/cycle | 3.664 (bench, every row 0 to 71, row 7 slowest); 3.745 over rows 24 to 71 in run r7; 3.671 (model, all rows) | `signoff run --only lock,design,bench` at commit e4ce4d8; model: `make model-rate` |
+| Sustained rate, reference layout | >= 3.0 subpixels/cycle | 3.664 (bench, every row 0 to 71, row 7 slowest); 3.745 over rows 24 to 71 in run r7; 3.671 (model, all rows) | `signoff` bench, run r8 (second sign-off); model: `make model-rate` |
 | Uncontended read to reorder slot | <= 5 cycles | 5, asserted in RTL on every grant | every bench run of `signoff`, run r8 |
 | Coverage, mutants | 90% lines and branches; 85% and 70% | 99.3% lines, 98.3% branches; mutants 96.7% and 90.0%, three survivors argued equivalent (`doc/verification.rst` 3.1) | `signoff`, run r7; the same with the bench of commit e4ce4d8 (`signoff run --only lock,design,bench,coverage,mutants`) |
 | Cell count (synthesis, no ABC buffers) | about 31,000 | 36,093 at REORDER_DEPTH 12 (40,971 at 16, 50,262 at 24) | `make synth`, runs p10 and r8; depths 16 and 24 with the parameter changed (`doc/model.rst`, Section 2.3) |
