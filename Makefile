@@ -127,8 +127,10 @@ signoff-rtl:
 # Sign-off
 # ============================================================================
 # The whole level from RTL to GDS, sign-off's every check, then the
-# project's own checks. signoff/pxm.toml reads the default build folder.
-.PHONY: signoff power-sources
+# project's own checks, for the base revision and then for the production
+# revision (signoff-production, flow/backend.mk). The configurations read
+# the default build folder.
+.PHONY: signoff signoff-base power-sources
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
@@ -137,10 +139,16 @@ power-sources: $(BUILD_DIR)/power.toml
 $(BUILD_DIR)/power.toml: $(RESULTS)/2_5_pdn.odb scripts/power_sources.tcl
 	PXM_ODB=$(RESULTS)/2_5_pdn.odb PXM_OUT=$@ $(OPENROAD) scripts/power_sources.tcl > $(LOGS)/power_sources.log 2>&1 || { tail -20 $(LOGS)/power_sources.log; exit 1; }
 
-signoff: finish power-sources
+signoff-base: finish power-sources
 	status=0; \
 	signoff run signoff/pxm.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-base || status=1; \
+	$(MAKE) --no-print-directory signoff-production || status=1; \
 	exit $$status
 
 # ============================================================================

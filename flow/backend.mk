@@ -20,14 +20,15 @@ $(eval $(call stamp,drt,$(RESULTS)/5_1_grt.odb flow/detail_route.tcl $(FLOW_COMM
 $(eval $(call stamp,eco,$(RESULTS)/5_2_route.odb flow/eco.tcl flow/extract.tcl $(REPORT_TCL) $(FLOW_COMMON)))
 $(eval $(call stamp,eco2,$(RESULTS)/5_3_eco.odb flow/eco_round2.tcl flow/extract.tcl $(REPORT_TCL) $(FLOW_COMMON)))
 $(eval $(call stamp,eco3,$(RESULTS)/5_4_eco.odb flow/eco_round3.tcl flow/extract.tcl $(REPORT_TCL) $(FLOW_COMMON)))
-$(eval $(call stamp,final,$(RESULTS)/5_5_eco.odb flow/finish.tcl $(REPORT_TCL) $(FLOW_COMMON)))
+$(eval $(call stamp,eco4,$(RESULTS)/5_5_eco.odb flow/eco_slew.tcl flow/slew_round.tcl flow/slew_repair.tcl flow/extract_db.tcl $(REPORT_TCL) $(FLOW_COMMON)))
+$(eval $(call stamp,final,$(RESULTS)/5_6_eco.odb flow/finish.tcl $(REPORT_TCL) $(FLOW_COMMON)))
 
 # ============================================================================
 # Clock trees and routing
 # ============================================================================
 cts:   $(RESULTS)/4_cts.odb
 route: $(RESULTS)/5_2_route.odb
-eco:   $(RESULTS)/5_5_eco.odb
+eco:   $(RESULTS)/5_6_eco.odb
 
 $(eval $(call stage,4_cts.odb,flow/cts.tcl,cts))
 $(eval $(call stage,5_1_grt.odb,flow/global_route.tcl,grt))
@@ -35,6 +36,7 @@ $(eval $(call stage,5_2_route.odb,flow/detail_route.tcl,drt))
 $(eval $(call stage,5_3_eco.odb,flow/eco.tcl,eco))
 $(eval $(call stage,5_4_eco.odb,flow/eco_round2.tcl,eco2))
 $(eval $(call stage,5_5_eco.odb,flow/eco_round3.tcl,eco3))
+$(eval $(call stage,5_6_eco.odb,flow/eco_slew.tcl,eco4))
 
 # ============================================================================
 # Final database, reports and picture
@@ -75,3 +77,53 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(OBJECTS)
 	    -rd tech_file=$(OBJECTS)/klayout.lyt \
 	    -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/6_gds.log 2>&1 || { tail -20 $(LOGS)/6_gds.log; exit 1; }
 	mv $(RESULTS)/6_1_merged.gds $@
+
+# ============================================================================
+# Production revision
+# ============================================================================
+# An ECO on the signed-off base database (eco/production.tcl), with its own
+# views and GDS under the production folder.
+PRODUCTION := $(BUILD_DIR)/production/results
+PRODUCTION_OBJECTS := $(BUILD_DIR)/production/objects
+
+.PHONY: production signoff-production
+
+$(eval $(call stamp,production,$(RESULTS)/6_final.odb eco/production.tcl eco/pxm_func.sdc flow/slew_round.tcl flow/slew_repair.tcl flow/extract_db.tcl $(REPORT_TCL) $(FLOW_COMMON)))
+
+production: $(PRODUCTION)/6_final.gds
+
+$(PRODUCTION)/6_final.odb: $(STAMPS)/production.sum
+	@mkdir -p $(LOGS)
+	$(OPENROAD) eco/production.tcl > $(LOGS)/production.log 2>&1 || { tail -20 $(LOGS)/production.log; exit 1; }
+
+$(PRODUCTION)/6_final.def $(PRODUCTION)/6_final.v: $(PRODUCTION)/6_final.odb
+
+$(PRODUCTION_OBJECTS)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
+	@mkdir -p $(PRODUCTION_OBJECTS)
+	cp $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PRODUCTION_OBJECTS)/klayout_tech.lef
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+	    --template $< --output $@ --reference-dir $(PRODUCTION) \
+	    --lef-files $(PRODUCTION_OBJECTS)/klayout_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	                $(PLATFORM_DIR)/lef/$(SRAM_NAME).lef \
+	    --map-files $(PLATFORM_DIR)/sg13g2.map
+
+$(PRODUCTION)/6_final.gds: $(PRODUCTION)/6_final.odb $(PRODUCTION)/6_final.def $(PRODUCTION_OBJECTS)/klayout.lyt
+	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+	klayout -zz -rd design_name=pxm -rd in_def=$(PRODUCTION)/6_final.def \
+	    -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/$(SRAM_NAME).gds" \
+	    -rd seal_file="" -rd layer_map="" -rd out_file=$(PRODUCTION)/6_1_merged.gds \
+	    -rd tech_file=$(PRODUCTION_OBJECTS)/klayout.lyt \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/production_gds.log 2>&1 || { tail -20 $(LOGS)/production_gds.log; exit 1; }
+	mv $(PRODUCTION)/6_1_merged.gds $@
+
+# Sign-off of the production revision, then the own checks on its database
+signoff-production: production power-sources
+	status=0; \
+	signoff run signoff/pxm_production.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks REVISION=production \
+	    CHECK_DIR=$(CURDIR)/build/checks_production \
+	    CHECK_ODB=$(PRODUCTION)/6_final.odb CHECK_GDS=$(PRODUCTION)/6_final.gds \
+	    CHECK_SPEF_SLOW=$(CURDIR)/build/signoff/pxm_production/parasitics/slow_1p08V_125C.spef \
+	    CHECK_SPEF_FAST=$(CURDIR)/build/signoff/pxm_production/parasitics/fast_1p32V_m40C.spef \
+	    || status=1; \
+	exit $$status

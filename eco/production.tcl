@@ -1,0 +1,123 @@
+# ============================================================================
+# production.tcl : production revision by ECO on the base database
+# ============================================================================
+
+# The production limits (hold uncertainty 60 ps, transition 0.8 ns on core
+# nets, hold cells under 8% of cell area) came after netlist freeze. This ECO
+# takes the signed-off base database and only resizes drivers and adds
+# buffers: function, macros, pins, clock trees and grid stay as they are.
+# Its allowance is 2% of the standard cells moved and 3% of cell area added,
+# with setup slack kept non-negative.
+#
+# Each round (flow/slew_round.tcl, one session a round) extracts the
+# database, strengthens the driver of every net with a pin over its limit
+# less 12%, repairs setup and hold to small margins on the production
+# constraints, legalizes only the changed cells and reroutes only the
+# changed nets. A last round only measures. Fill then goes back in.
+
+source [file join [file dirname [file normalize [info script]]] .. flow common.tcl]
+source $flow_dir/timing_report.tcl
+source $flow_dir/clock_report.tcl
+source $flow_dir/slew_repair.tcl
+
+set eco_dir     $project_dir/eco
+set start_odb   $results_dir/6_final.odb
+set eco_results $build_dir/production/results
+set eco_reports $build_dir/production/reports
+file mkdir $eco_results $eco_reports
+
+# ============================================================================
+# Rounds
+# ============================================================================
+set max_rounds 3
+set input      $start_odb
+set history    {}
+
+for {set round 1} {$round <= $max_rounds + 1} {incr round} {
+    set repair [expr {$round <= $max_rounds}]
+    set prefix $eco_reports/round$round
+    set output $eco_results/round$round.odb
+    stamp_time "round $round"
+    exec env PXM_IN=$input PXM_OUT=$output PXM_SDC=$eco_dir/pxm_func.sdc \
+        PXM_SLEW_LIMIT=0.8 PXM_PREFIX=$prefix PXM_REPAIR=$repair \
+        openroad -exit -no_init -threads [thread_count] $flow_dir/slew_round.tcl >@ stdout 2>@ stderr
+
+    set in [open $prefix.counts]
+    set counts [dict create {*}[read $in]]
+    close $in
+    lappend history [list $round [dict get $counts over_limit] [dict get $counts over_target]]
+    if {!$repair || [dict get $counts over_target] == 0} break
+    set input $output
+}
+
+# ============================================================================
+# Fill and final views
+# ============================================================================
+set ::clock_tree_built 1
+read_views
+read_db $input
+set block [ord::get_db_block]
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+check_placement -verbose
+global_connect
+write_db $eco_results/6_final.odb
+write_def $eco_results/6_final.def
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} \
+    $eco_results/6_final.v
+file copy -force ${prefix}_timing.txt $eco_reports/6_timing.txt
+
+# ============================================================================
+# Allowance
+# ============================================================================
+# The start database's cells come from the first round's session, which
+# wrote them before any change.
+set start_cells [dict create]
+set in [open $eco_reports/round1_cells.txt]
+while {[gets $in line] >= 0} {
+    lassign $line name x y area
+    dict set start_cells $name [list $x $y $area]
+}
+close $in
+if {[dict size $start_cells] == 0} { error "no start cells in $eco_reports/round1_cells.txt" }
+
+set moved 0
+set added 0
+set start_area 0.0
+set final_area 0.0
+set final_count 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} continue
+    incr final_count
+    set final_area [expr {$final_area + [dbu [$master getWidth]] * [dbu [$master getHeight]]}]
+    set name [$inst getName]
+    if {![dict exists $start_cells $name]} {
+        incr added
+    } elseif {[lrange [dict get $start_cells $name] 0 1] ne [$inst getLocation]} {
+        incr moved
+    }
+}
+dict for {name entry} $start_cells {
+    set start_area [expr {$start_area + [lindex $entry 2]}]
+}
+set removed [expr {[dict size $start_cells] + $added - $final_count}]
+set moved_pct [expr {100.0 * $moved / [dict size $start_cells]}]
+set area_pct  [expr {100.0 * ($final_area - $start_area) / $start_area}]
+
+set summary [open $eco_reports/eco_summary.txt w]
+puts $summary [format "%-8s %16s %16s" round "over limits" "over targets"]
+foreach entry $history {
+    puts $summary [format "%-8d %16d %16d" {*}$entry]
+}
+puts $summary ""
+puts $summary [format "%-34s %12d" "standard cells, base" [dict size $start_cells]]
+puts $summary [format "%-34s %12d" "cells added" $added]
+puts $summary [format "%-34s %12d" "cells removed" $removed]
+puts $summary [format "%-34s %12d" "base cells moved" $moved]
+puts $summary [format "%-34s %12.2f %s" "base cells moved (%)" $moved_pct "(allowance 2)"]
+puts $summary [format "%-34s %12.1f" "cell area, base (um2)" $start_area]
+puts $summary [format "%-34s %12.1f" "cell area, production (um2)" $final_area]
+puts $summary [format "%-34s %12.2f %s" "cell area added (%)" $area_pct "(allowance 3)"]
+close $summary
+puts [exec cat $eco_reports/eco_summary.txt]
+stamp_time "done"
