@@ -275,6 +275,22 @@ changes read up to 0.2 ns better than their routes (runs r6 and e10), so
 the third round repairs setup to a 0.3 ns margin; run r7 closed at
 +0.171 ns.
 
+A fourth stage repairs slew from the extraction (flow/eco_slew.tcl). On
+run r8's final database sign-off read 47 pins over their limits at the slow
+corner: 34 over the 1.2 ns design limit, on nets whose drivers repair_design
+had sized against estimates, and 13 SRAM inputs over their Liberty limit of
+0.5952 ns. The stage lists every pin over its limit less 12% on the
+extraction, and gives the net's driver four times its drive if it is a
+buffer or inverter, its largest size if that doubles the drive and the slew
+is under 1.5 times the bound, and otherwise a sg13g2_buf_4 beside it that
+takes every load. Setup and hold are then repaired to 0.05 ns, the changed
+cells are legalized and the changed nets rerouted. Each round runs in a
+session of its own (flow/slew_round.tcl), because insert_buffer stopped
+with EST-0104 in a session that had already routed. The rounds stop when
+no pin is over its bound, after three repairs at most, and a last session
+measures the result. The same rounds make the production
+revision (Section 7).
+
 6 RTL freeze
 ============
 
@@ -283,3 +299,35 @@ each bank. The full pass of run r1 called for no further RTL change: its
 findings were in the flow (scan-out gating, routing adjustments, router
 bounds). Later RTL changes need a reason from a report, a review finding or
 a failing test, named in the commit.
+
+7 Production revision
+=====================
+
+The production limits came after netlist freeze, and the production
+revision is an ECO on the signed-off base database (eco/production.tcl,
+``make signoff-production``). The frozen RTL and the base scripts stay as
+they are, so that ``make`` rebuilds the base database first.
+
+.. table:: Limits of the two revisions
+
+   ==============================  ============  ===============
+   Limit                           Base          Production
+   ==============================  ============  ===============
+   Hold uncertainty                40 ps         60 ps
+   Transition on core nets         1.2 ns        0.8 ns
+   Hold cells, of cell area        under 6%      under 8%
+   Standard cells moved            n/a           at most 2%
+   Cell area added                 n/a           under 3%
+   Setup slack                     >= 0          >= 0
+   ==============================  ============  ===============
+
+The production constraints (eco/pxm_func.sdc and eco/pxm_shift.sdc) read
+the base ones and set the hold uncertainty of both clocks to 60 ps and the
+design's transition limit to 0.8 ns. The ECO runs the rounds of Section 5
+on the base final database with these constraints and a 0.8 ns limit,
+puts the fill back, and writes the production database, DEF, netlist and
+GDS. It only resizes drivers and adds buffers and hold cells: ports, logic,
+clock trees, pins, outline and the TopMetal1 grid are frozen in
+signoff/pxm_production.toml, which also bounds the moved cells as a goal.
+eco/production.tcl counts the moved cells and the added area against the
+start database in its summary.
