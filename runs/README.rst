@@ -66,6 +66,9 @@ utilization is standard cells and macros over the core.
    r8     r8 route database       detail route   -0.324 x    -1.919 x   -0.135 x   0         0          0    1.222 / 48.1%          full_r8.rst
    r8     r8 route database       ECO1           -0.128 e    -0.410 e   +0.049 e   0         0          0    1.230 / 48.2%          full_r8.rst
    r8     r8 ECO1 database        ECO3 sign-off  +0.222 s    0.000 s    +0.050 s   0         0 / 0      0    1.230 / 48.2%          full_r8.rst
+   r9     r8 ECO3 database        slew stage     +0.222 x    0.000 x    +0.050 x   0         0          0    1.232 / 48.2%          slew_r9.rst
+   r9     r9 slew database        sign-off       +0.241 s    0.000 s    +0.050 s   0         0 / 0      0    1.232 / 48.2%          slew_r9.rst
+   cg1    clock-gate inference    global route   -1.815      -34.81     +0.011     0 **      not run    n/a  n/a                    clock_gate_cg1.rst
    =====  ======================  =============  ==========  =========  =========  ========  =========  ===  =====================  ==========================
 
 The DRC column of the detailed route gives the router's markers after its
@@ -85,3 +88,6 @@ first antenna pass found.
 
 \* The placer's routability estimate: the share of routing tiles over
 capacity on Metal2 to Metal5, not a global-route result.
+
+\** Read from a missing congestion report; the router's log shows one
+Metal2 track over after the repair.

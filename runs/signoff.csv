@@ -1,16 +1,16 @@
 name,figure,value
 pxm,bench_cycles,115966
 pxm,bench_sustained_rate,3.6641
-pxm,cell_area_um2,1.23049e+06
+pxm,cell_area_um2,1.23163e+06
 pxm,core_area_um2,9.13142e+06
 pxm,die_area_um2,9.45015e+06
 pxm,excepted_endpoints,1482
 pxm,exceptions,22
-pxm,hold_slack_ns,0.049754
-pxm,max_delays_ns,36.8224
+pxm,hold_slack_ns,0.049755
+pxm,max_delays_ns,36.8239
 pxm,period_ns,9.434
-pxm,power_mw,59.7503
-pxm,setup_slack_ns,0.222196
+pxm,power_mw,59.7624
+pxm,setup_slack_ns,0.24137
 pxm,synth_cells,43457
 pxm,timed_endpoints,43802
-pxm,wire_length_um,6.19666e+06
+pxm,wire_length_um,6.19667e+06

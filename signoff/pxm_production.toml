@@ -45,6 +45,13 @@ figure = "cells_moved_pct"
 value  = "cells_moved * 100.0 / (placed_cells - cells_added + cells_removed)"
 max    = 2.0
 
+# Added area stays under 3% of the base revision's cell area, 1,231,625.6 um2
+# in sign-off of run r9.
+[[goal]]
+figure = "cell_area_added_pct"
+value  = "(cell_area_um2 - 1231625.6) * 100.0 / 1231625.6"
+max    = 3.0
+
 # ============================================================================
 # Timing
 # ============================================================================

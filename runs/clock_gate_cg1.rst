@@ -1,0 +1,71 @@
+.. ============================================================================
+.. clock_gate_cg1.rst : trial of clock-gate inference in synthesis
+.. ============================================================================
+
+===============================================
+Run cg1: clock-gate inference, to global route
+===============================================
+
+Run cg1 is a trial of Yosys clock-gate inference on the frozen RTL, run at
+four threads from an empty folder through global route on the flow of
+commit 0c34ac6 with two changes. Its reference is run r8 at twelve threads,
+whose netlist has only the 151 gates of the RTL. The trial's changes were
+not committed.
+
+1 Changes
+=========
+
+ORFS has no hook between coarse synthesis and flop mapping, so the trial
+gave SYNTH_SCRIPT an own script that defines a dfflibmap procedure and then
+sources ORFS's synthesis script unchanged. The procedure runs
+``clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -tie_lo SCE -min_net_size 8``
+and then the real dfflibmap. The scan stage joins each inferred gate's SCE,
+tied low by synthesis, to scan_en. A minimum of eight flops a gate matches
+the tree builder's leaf size of eight. This netlist's enable groups have
+either one to five flops or ten and more, so any minimum from six to ten
+gives the same 47 gates.
+
+2 Result
+========
+
+.. table:: Run cg1 against run r8
+
+   ==========================================  ==================  ==================
+   Figure                                      r8                  cg1
+   ==========================================  ==================  ==================
+   Inferred gates, flops behind them           0                   47, 1,686
+   Cells without ABC buffers                   36,093              32,715
+   Synthesized cell area (um2)                 793,826             755,582
+   Placed setup WNS / TNS, slow (ns)           -0.299 / -6.227     -0.144 / -0.604
+   core_clk skew after the tree, slow (ns)     1.368               1.920
+   fabric_clk skew after the tree, slow (ns)   0.144               0.423
+   Setup WNS / TNS after global route (ns)     -0.147 / -0.938     -1.815 / -34.81
+   Failing setup endpoints, global route       17                  41
+   Hold WNS after global route, fast (ns)      +0.049              +0.011
+   Hold-cell area after global route (um2)     18,942              29,197
+   Workload power, typical, global route (mW)  60.7                54.8
+   ==========================================  ==================  ==================
+
+Inference removed 4.8% of the synthesized area and about 10% of workload
+power: the 1,686 gated flops fell from 7.40 to 3.05 mW, and they are
+clocked in 33% of cycles on average. The power figures come from each
+run's own global-routed netlist simulated on the workload bench, with
+global-route parasitics and zero delays, at the typical corner only.
+
+The tree builder balanced the 47 new gated branches coarsely, and skew rose
+by 0.55 ns on core_clk. After global route 28 of the 41 failing endpoints
+start at flops behind an inferred gate, most of them u_queue.head_q into
+the blend stage, the path that is worst in every run. The other 13 run from
+the reset synchronizer to the SRAMs and do not fail in run r8.
+
+3 Decision
+==========
+
+Inference is not part of the signed-off netlist. Adopting it needs the
+gated branches balanced in the tree and the head-select path given back
+its margin, and a new base revision with its own sign-off. The trial did
+not route in detail, run the ECO rounds or sign-off, or run the placed
+checks, the scan simulation or equivalence. It also found that the
+global-route stage reads a missing congestion report as no overflow (one
+Metal2 track over after repair, in the router's log), which stands in the
+README's known limits.
