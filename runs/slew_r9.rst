@@ -94,9 +94,20 @@ The worst setup path is still u_queue.head_q[8] to u_blend.s1_b_q[4]. The
 worst slow-corner slew is u_table_desc1 A_ADDR[1] at 0.519 ns against its
 0.5952 ns limit; on core nets every pin is under 1.056 ns.
 
-4 Not run
+4 Stricter antenna deck
+=======================
+
+The kit's antenna deck, changed as the tool notes give it so that a driver
+joined only by a higher metal no longer counts, was run by hand on this GDS
+(33 minutes at four threads). It marks 8 gates, against 3 in run r7. Three
+stand at 201.1, one at 204.0, and four over the 220 that may stand: 228.1,
+236.7, 241.1 and 248.9. The four lie inside SRAM macros, two in ring bank
+1, one in ring bank 4 and one in the row table. Neither the kit's deck, the
+flow's check_antennas nor ``signoff`` marks them. Their nets were not
+traced, nor compared with the slew stage's changes. They are open.
+
+5 Not run
 =========
 
-The stricter antenna deck of the tool notes was not run on this GDS. The
-run was not repeated from an empty folder: the stages up to the third ECO
-round are run r8's, by their content stamps.
+The run was not repeated from an empty folder: the stages up to the third
+ECO round are run r8's, by their content stamps.

@@ -48,7 +48,7 @@ value and the run that produced it.
 | Hold, every mode and corner | >= 0 | +0.050 ns worst (fast) | `signoff`, run r9 |
 | Macro clock lead over the registers | about 0.5 ns | 0.20 to 0.92 ns slow (mean 0.50) after the tree | clock report, run r8 |
 | Register clock skew, core_clk | as low as practical | 1.435 ns slow (sign-off); 1.368 ns on placement estimates after the tree (run r8) | `signoff`, run r9 |
-| Router markers, antennas | 0, 0 | 0 and 0 after each ECO round and the slew stage; the stricter antenna deck was run by hand on runs r4 and r7 only (3 gates at 200.2 to 209.0, under 220) | `signoff` routing and antenna, run r9; `runs/eco_r5.rst` |
+| Router markers, antennas | 0, 0 | 0 and 0 after each ECO round and the slew stage; the stricter antenna deck, run by hand, marks 8 gates, 4 of them inside SRAM macros at 228 to 249, over the 220 that may stand (run r7: 3 gates at 200.2 to 209.0) | `signoff` routing and antenna, run r9; stricter deck on run r9's GDS, `runs/slew_r9.rst` |
 | DRC (kit deck) | 0 | 0 | `signoff`, run r9 |
 | LVS | clean | pass | `signoff`, run r9 |
 | Max transition | 1.2 ns base | 0 pins over at every corner; worst slow 0.519 ns at an SRAM address input (limit 0.5952) (run r8: 47 pins over) | `signoff`, run r9 |
@@ -84,6 +84,10 @@ value and the run that produced it.
   Metal2 track there in the router's log that the stage counted as 0. Every
   signed-off run's detailed route ended with no marker, so no result rests
   on that count, but the count itself is not a check.
+- The stricter antenna deck of the tool notes, run by hand on run r9's GDS,
+  marks four gates inside SRAM macros at ratios of 228 to 249, over the 220
+  that may stand (`runs/slew_r9.rst`, Section 4). Neither `signoff` nor the
+  kit's deck marks them.
 - The model and the depth study were committed after the first full RTL
   (`doc/model.rst`, Section 2.3).
 
