@@ -67,8 +67,8 @@ proc strengthen {net sta_net ratio families buffer_cell} {
         set load_y [expr {$load_y + $y}]
     }
     lassign [$inst getLocation] driver_x driver_y
-    set x [expr {($driver_x + $load_x / [llength $loads]) / 2.0}]
-    set y [expr {($driver_y + $load_y / [llength $loads]) / 2.0}]
+    set x [expr {round(($driver_x + $load_x / [llength $loads]) / 2.0)}]
+    set y [expr {round(($driver_y + $load_y / [llength $loads]) / 2.0)}]
     insert_buffer -net $sta_net -buffer_cell $buffer_cell -location [list [dbu $x] [dbu $y]] \
         -buffer_name slew_buffer -net_name slew_net
     return "buffered halfway after $master"
