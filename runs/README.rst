@@ -69,6 +69,8 @@ utilization is standard cells and macros over the core.
    r9     r8 ECO3 database        slew stage     +0.222 x    0.000 x    +0.050 x   0         0          0    1.232 / 48.2%          slew_r9.rst
    r9     r9 slew database        sign-off       +0.241 s    0.000 s    +0.050 s   0         0 / 0      0    1.232 / 48.2%          slew_r9.rst
    cg1    clock-gate inference    global route   -1.815      -34.81     +0.011     0 **      not run    n/a  n/a                    clock_gate_cg1.rst
+   x1     r9 final database       production     +0.241 x    0.000 x    +0.030 x   0         5 after 1  57   n/a                    production_x1.rst
+   x2     r9 final, buffers mid   production     +0.241 x    0.000 x    +0.030 x   0         running    n/a  n/a                    production_x1.rst
    =====  ======================  =============  ==========  =========  =========  ========  =========  ===  =====================  ==========================
 
 The DRC column of the detailed route gives the router's markers after its

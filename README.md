@@ -33,7 +33,11 @@ this commit is the one of run r9.
 
 The production revision is an ECO on run r9's database
 (`eco/production.tcl`, `signoff/pxm_production.toml`, `doc/plan.rst`,
-Section 7). Its first run is in progress and it is **not signed off**.
+Section 7). It is **not signed off**: its first two runs, x1 and x2, had
+not finished at this commit (`runs/production_x1.rst`). Their first round
+strengthened 1,252 nets and moved 324 resized cells (0.51% of the
+standard cells), and detailed routing of the 3,125 changed nets took two
+hours in run x1, held up at two channel mouths.
 
 The table below gives each target of the requirements against its measured
 value and the run that produced it.
@@ -59,7 +63,7 @@ value and the run that produced it.
 | Utilization, routed | 50% +/- 2 points | 48.17% | own check, run r9 |
 | Scan chains, reset X, TopMetal2 | pass | pass, pass, pass | own checks, run r9 |
 | Outline | 1.5 times as tall as wide | 2,510 x 3,765 um now; 2,460 x 3,690 um at 50% from the routed areas (2,470 x 3,705 um from run r7's) | areas of run r8, derived in `doc/plan.rst`, Section 1.1.1 |
-| Production revision | hold 60 ps, slew 0.8 ns, hold cells < 8%, 2% cells moved, 3% area added, setup >= 0 | first run in progress; on run r8's database the base revision reads 3,748 pins over 0.8 ns and +0.030 ns hold at 60 ps | open |
+| Production revision | hold 60 ps, slew 0.8 ns, hold cells < 8%, 2% cells moved, 3% area added, setup >= 0 | not signed off; at the start, run r9's database reads 3,565 slow-corner pins over 0.8 ns (or an SRAM input's 0.5952) and +0.030 ns hold at 60 ps; runs x1 and x2 unfinished | `runs/production_x1.rst`; open |
 
 ## Known limits
 
