@@ -9,10 +9,14 @@ PXM Subpixel Mapper: Integration Notes
 1 Views
 =======
 
-The block is delivered as a hard macro with the views below, built by
-``make signoff`` from the repository. The timing views are written one
-corner to a session, because with several corners loaded the fast view
-takes the slow corner's clock-to-output and hides hold misses at the chip.
+The block is delivered as a hard macro with the views below, for each
+revision. ``make handoff`` writes the base revision's views to
+build/pxm/handoff/base from the signed-off database, and
+``make handoff-production`` the production revision's to
+build/pxm/handoff/production (flow/handoff_views.tcl and
+flow/handoff_liberty.tcl). The timing views are written one corner to a
+session, because with several corners loaded the fast view takes the slow
+corner's clock-to-output and hides hold misses at the chip.
 
 .. table:: Views
 
@@ -23,8 +27,8 @@ takes the slow corner's clock-to-output and hides hold misses at the chip.
    LEF            abstract with pins on the die edge and TopMetal1
    Liberty        slow, typical and fast timing models
    Verilog        routed netlist with scan
-   SPEF           extracted parasitics at each corner
-   SDC            func and shift modes
+   SPEF           extracted parasitics, nominal and at each corner
+   SDC            func and shift modes of the revision
    =============  =================================================
 
 2 Power

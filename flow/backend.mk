@@ -127,3 +127,32 @@ signoff-production: production power-sources
 	    CHECK_SPEF_FAST=$(CURDIR)/build/signoff/pxm_production/parasitics/fast_1p32V_m40C.spef \
 	    || status=1; \
 	exit $$status
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+# GDS, abstract LEF, netlist, SPEF of each corner, a Liberty view of each
+# corner and the constraints, for each revision.
+.PHONY: handoff handoff-production
+
+# handoff_rules(folder, database, GDS, functional SDC, shift SDC)
+define handoff_rules
+$(1)/pxm.lef: $(2) flow/handoff_views.tcl
+	@mkdir -p $(LOGS)
+	PXM_ODB=$(2) PXM_OUT=$(1) $$(OPENROAD) flow/handoff_views.tcl > $(LOGS)/handoff_$$(notdir $(1)).log 2>&1 || { tail -20 $(LOGS)/handoff_$$(notdir $(1)).log; exit 1; }
+	cp $(3) $(1)/pxm.gds
+	cp $(4) $(1)/pxm_func.sdc
+	cp $(5) $(1)/pxm_shift.sdc
+
+$(1)/pxm_%.lib: $(1)/pxm.lef flow/handoff_liberty.tcl
+	PXM_ODB=$(2) PXM_OUT=$(1) PXM_SDC=$(CURDIR)/$(4) PXM_CORNER=$$* $$(OPENROAD) flow/handoff_liberty.tcl > $(LOGS)/handoff_$$(notdir $(1))_$$*.log 2>&1 || { tail -20 $(LOGS)/handoff_$$(notdir $(1))_$$*.log; exit 1; }
+endef
+
+HANDOFF            := $(BUILD_DIR)/handoff/base
+HANDOFF_PRODUCTION := $(BUILD_DIR)/handoff/production
+
+$(eval $(call handoff_rules,$(HANDOFF),$(RESULTS)/6_final.odb,$(RESULTS)/6_final.gds,flow/pxm_func.sdc,flow/pxm_shift.sdc))
+$(eval $(call handoff_rules,$(HANDOFF_PRODUCTION),$(PRODUCTION)/6_final.odb,$(PRODUCTION)/6_final.gds,eco/pxm_func.sdc,eco/pxm_shift.sdc))
+
+handoff: $(RESULTS)/6_final.gds $(foreach corner,slow typ fast,$(HANDOFF)/pxm_$(corner).lib)
+handoff-production: $(PRODUCTION)/6_final.gds $(foreach corner,slow typ fast,$(HANDOFF_PRODUCTION)/pxm_$(corner).lib)

@@ -114,6 +114,8 @@ Debian package `rumur`.
     make production    # the production revision by ECO on the base database, with its GDS
     make signoff-production  # its sign-off and own checks
     make signoff       # both revisions
+    make handoff       # GDS, LEF, netlist, SPEF, Liberty (slow, typ, fast) and SDC of the base revision
+    make handoff-production  # the same for the production revision
     make own-checks    # the project's own checks on the final layout
     make model         # Murphi models (outside CI, about five minutes)
     make model-rate    # sustained rate of the reference layout at depths 12, 16, 24
