@@ -92,6 +92,9 @@ value and the run that produced it.
   marks four gates inside SRAM macros at ratios of 228 to 249, over the 220
   that may stand (`runs/slew_r9.rst`, Section 4). Neither `signoff` nor the
   kit's deck marks them.
+- The content stamps list their inputs by absolute path, so a checkout or
+  build folder at another path reruns every stage even where no content
+  changed.
 - The model and the depth study were committed after the first full RTL
   (`doc/model.rst`, Section 2.3).
 
