@@ -9,7 +9,7 @@
 # Its allowance is 2% of the standard cells moved and 3% of cell area added,
 # with setup slack kept non-negative.
 #
-# Each round (production_round.tcl, one session a round) extracts the
+# Each round (flow/slew_round.tcl, one session a round) extracts the
 # database, strengthens the driver of every net with a pin over its limit
 # less 12%, repairs setup and hold to small margins on the production
 # constraints, legalizes only the changed cells and reroutes only the
@@ -40,7 +40,7 @@ for {set round 1} {$round <= $max_rounds + 1} {incr round} {
     stamp_time "round $round"
     exec env PXM_IN=$input PXM_OUT=$output PXM_SDC=$eco_dir/pxm_func.sdc \
         PXM_SLEW_LIMIT=0.8 PXM_PREFIX=$prefix PXM_REPAIR=$repair \
-        openroad -exit -no_init -threads [thread_count] $eco_dir/production_round.tcl >@ stdout 2>@ stderr
+        openroad -exit -no_init -threads [thread_count] $flow_dir/slew_round.tcl >@ stdout 2>@ stderr
 
     set in [open $prefix.counts]
     set counts [dict create {*}[read $in]]

@@ -62,15 +62,34 @@ added 96 diodes, and its routing started again from 2,402 markers.
 ==================
 
 Run x2 places each new buffer halfway between its driver and the centre of
-its loads (eco/production_round.tcl), so that the buffers leave the channel
-mouths and split the long single-load nets. Its first round strengthened
-the same 1,252 nets, added 77 hold cells, moved 324 resized cells and
-rerouted 3,119 nets; its first routing iteration left 22,743 markers
-(run x1: 21,491).
+its loads (eco/production_round.tcl of commit 0cd61a1), so that the buffers might leave the
+channel mouths and split the long single-load nets. Its first round
+strengthened the same 1,252 nets, added 77 hold cells, moved 324 resized
+cells and rerouted 3,119 nets.
 
-4 Open
-======
+.. table:: Detailed-routing markers of the first round
 
-The production revision is not signed off. The rounds, the allowance
-figures, the production sign-off and the own checks at the production
-limits are still to come.
+   =========  =======  =======
+   Iteration  Run x1   Run x2
+   =========  =======  =======
+   1          21,491   22,743
+   2          3,945    4,106
+   3          3,340    3,502
+   5          619      946
+   =========  =======  =======
+
+Halfway did not help. After the fifth iteration run x2 held 370 markers at
+the east mouth (run x1: 425) and 502 at the west mouth (run x1: 160): the
+halfway point of a driver in the spine and a load in the table channel
+lies in the west mouth itself. The ECO script is back to run x1's method
+at this commit, and the next attempt has to keep new cells out of both
+mouths, for example by a placement blockage over them during
+legalization.
+
+4 Status at this record
+=======================
+
+Run x1's first antenna pass had held at 82 markers for several
+iterations, and run x2 was in its first routing. The production revision
+is not signed off. The rounds, the allowance figures, the production
+sign-off and the own checks at the production limits are still to come.

@@ -37,7 +37,9 @@ Section 7). It is **not signed off**: its first two runs, x1 and x2, had
 not finished at this commit (`runs/production_x1.rst`). Their first round
 strengthened 1,252 nets and moved 324 resized cells (0.51% of the
 standard cells), and detailed routing of the 3,125 changed nets took two
-hours in run x1, held up at two channel mouths.
+hours in run x1, held up at two channel mouths. Run x2, with the new
+buffers halfway to their loads, routed worse at the west mouth, so the ECO
+script at this commit is run x1's.
 
 The table below gives each target of the requirements against its measured
 value and the run that produced it.
