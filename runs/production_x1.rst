@@ -51,8 +51,8 @@ from 21,491 markers after the first to 5 after the last. The iterations
 after the eighth were slow: the markers sat in two areas at the mouths of
 the east channel of ring pair A (x 1,600 to 1,800 um, y 2,150 to 2,350 um)
 and of the west channel of the table pair (x 750 to 900 um, y 450 to
-650 um). After the fifth iteration those two areas held 585 of the 619
-markers (425 and 160). Of
+650 um). After iteration 5 (the router counts from 0) those two areas held
+585 of the 619 markers (425 and 160). Of
 the 1,252 nets, 53 have their drivers there, most of them with a buffer
 beside a single-load sg13g2_a22oi_1 (20, west) or beside an sg13g2_o21ai_1
 that drives a repeater (20), and 7 resized capture registers. The first antenna pass then found 57 nets and
@@ -72,13 +72,14 @@ cells and rerouted 3,119 nets.
    =========  =======  =======
    Iteration  Run x1   Run x2
    =========  =======  =======
-   1          21,491   22,743
-   2          3,945    4,106
-   3          3,340    3,502
+   0          21,491   22,743
+   1          3,945    4,106
+   2          3,340    3,502
    5          619      946
+   6          556      833
    =========  =======  =======
 
-Halfway did not help. After the fifth iteration run x2 held 370 markers at
+Halfway did not help. After iteration 5 run x2 held 370 markers at
 the east mouth (run x1: 425) and 502 at the west mouth (run x1: 160): the
 halfway point of a driver in the spine and a load in the table channel
 lies in the west mouth itself. The ECO script is back to run x1's method
