@@ -9,11 +9,12 @@
 # Its allowance is 2% of the standard cells moved and 3% of cell area added,
 # with setup slack kept non-negative.
 #
-# Each round (flow/slew_round.tcl, one session a round) extracts the
+# Each round (production_round.tcl, one session a round) extracts the
 # database, strengthens the driver of every net with a pin over its limit
 # less 12%, repairs setup and hold to small margins on the production
-# constraints, legalizes only the changed cells and reroutes only the
-# changed nets. A last round only measures. Fill then goes back in.
+# constraints and legalizes only the changed cells. The first round routes
+# every signal net again, later rounds only the changed nets. A last round
+# only measures. Fill then goes back in.
 
 source [file join [file dirname [file normalize [info script]]] .. flow common.tcl]
 source $flow_dir/timing_report.tcl
@@ -40,7 +41,8 @@ for {set round 1} {$round <= $max_rounds + 1} {incr round} {
     stamp_time "round $round"
     exec env PXM_IN=$input PXM_OUT=$output PXM_SDC=$eco_dir/pxm_func.sdc \
         PXM_SLEW_LIMIT=0.8 PXM_PREFIX=$prefix PXM_REPAIR=$repair \
-        openroad -exit -no_init -threads [thread_count] $flow_dir/slew_round.tcl >@ stdout 2>@ stderr
+        PXM_FULL_ROUTE=[expr {$round == 1}] \
+        openroad -exit -no_init -threads [thread_count] $eco_dir/production_round.tcl >@ stdout 2>@ stderr
 
     set in [open $prefix.counts]
     set counts [dict create {*}[read $in]]
