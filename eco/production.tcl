@@ -30,11 +30,22 @@ file mkdir $eco_results $eco_reports
 # ============================================================================
 # Rounds
 # ============================================================================
-set max_rounds 3
-set input      $start_odb
-set history    {}
+# PXM_FIRST_ROUND restarts the rounds from the database that the round
+# before it wrote.
+set max_rounds  3
+set first_round [expr {[info exists ::env(PXM_FIRST_ROUND)] ? $::env(PXM_FIRST_ROUND) : 1}]
+set input       $start_odb
+set history     {}
 
-for {set round 1} {$round <= $max_rounds + 1} {incr round} {
+for {set round 1} {$round < $first_round} {incr round} {
+    set in [open $eco_reports/round$round.counts]
+    set counts [dict create {*}[read $in]]
+    close $in
+    lappend history [list $round [dict get $counts over_limit] [dict get $counts over_target]]
+    set input $eco_results/round$round.odb
+}
+
+for {set round $first_round} {$round <= $max_rounds + 1} {incr round} {
     set repair [expr {$round <= $max_rounds}]
     set prefix $eco_reports/round$round
     set output $eco_results/round$round.odb

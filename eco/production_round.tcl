@@ -103,7 +103,12 @@ dict for {name entry} $worst_of {
     set net [$block findNet $name]
     if {[$net getSigType] eq "CLOCK"} {
         set action "clock net, left to the tree"
-    } else {
+    } elseif {[catch {strengthen $net $sta_net $ratio $families sg13g2_buf_4} action]} {
+        # A resize leaves its nets' parasitics stale, and the next
+        # insert_buffer then stopped with EST-0104 (run x3, second round).
+        # The estimate is made again and the net strengthened once more.
+        if {![string match "*EST-0104*" $action]} { error $action $::errorInfo }
+        estimate_parasitics -placement
         set action [strengthen $net $sta_net $ratio $families sg13g2_buf_4]
     }
     puts $log [format "%-60s %6.3f  %s" $name $ratio $action]
