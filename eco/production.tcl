@@ -31,8 +31,8 @@ file mkdir $eco_results $eco_reports
 # Rounds
 # ============================================================================
 # PXM_FIRST_ROUND restarts the rounds from the database that the round
-# before it wrote.
-set max_rounds  3
+# before it wrote, and PXM_MAX_ROUNDS lowers the number of repair rounds.
+set max_rounds  [expr {[info exists ::env(PXM_MAX_ROUNDS)] ? $::env(PXM_MAX_ROUNDS) : 3}]
 set first_round [expr {[info exists ::env(PXM_FIRST_ROUND)] ? $::env(PXM_FIRST_ROUND) : 1}]
 set input       $start_odb
 set history     {}
