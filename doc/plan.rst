@@ -326,7 +326,19 @@ the base ones and set the hold uncertainty of both clocks to 60 ps and the
 design's transition limit to 0.8 ns. The ECO runs the rounds of Section 5
 on the base final database with these constraints and a 0.8 ns limit,
 puts the fill back, and writes the production database, DEF, netlist and
-GDS. It only resizes drivers and adds buffers and hold cells: ports, logic,
+GDS (eco/production_round.tcl holds one round).
+
+At the start 3,565 pins are over their limits, and the first round
+strengthens about 1,250 nets. Routed incrementally around the kept wires,
+those nets ended with router markers at the mouths of the east channel of
+ring pair A and the west channel of the table pair that twenty iterations
+did not clear (run x1). The first round therefore takes every signal wire
+out and routes the block again as the base routing stages do, with the
+same layer adjustments, diodes at global route and three antenna passes.
+Cells that the round left in place are locked while the diodes are placed.
+The new cells change every mask from the base layers up, so the full route
+changes no mask that the ECO had left alone. Later rounds change a few
+hundred nets and route only those. It only resizes drivers and adds buffers and hold cells: ports, logic,
 clock trees, pins, outline and the TopMetal1 grid are frozen in
 signoff/pxm_production.toml, which also bounds the moved cells as a goal.
 eco/production.tcl counts the moved cells and the added area against the

@@ -53,6 +53,7 @@ for {set round $first_round} {$round <= $max_rounds + 1} {incr round} {
     exec env PXM_IN=$input PXM_OUT=$output PXM_SDC=$eco_dir/pxm_func.sdc \
         PXM_SLEW_LIMIT=0.8 PXM_PREFIX=$prefix PXM_REPAIR=$repair \
         PXM_FULL_ROUTE=[expr {$round == 1}] \
+        PXM_MARKERS=$eco_reports/round[expr {$round - 1}]_drc.rpt \
         openroad -exit -no_init -threads [thread_count] $eco_dir/production_round.tcl >@ stdout 2>@ stderr
 
     set in [open $prefix.counts]

@@ -3,7 +3,8 @@
 # ============================================================================
 
 # Run by production.tcl, one session a round, with the variables of
-# flow/slew_round.tcl and PXM_FULL_ROUTE. A round extracts the database,
+# flow/slew_round.tcl, PXM_FULL_ROUTE and PXM_MARKERS (the router report of
+# the round before). A round extracts the database,
 # strengthens the driver of every net over its repair target, repairs setup
 # and hold, and legalizes only the changed cells.
 #
@@ -123,7 +124,37 @@ repair_timing -setup -setup_margin 0.05 -skip_buffer_removal -verbose
 repair_timing -hold  -hold_margin  0.05 -verbose
 puts "resized cells moved: [legalize_changed $block $cell_before]"
 
+# Router markers left by the round before
+proc marker_nets {path} {
+    set names {}
+    set in [open $path]
+    while {[gets $in line] >= 0} {
+        if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+        foreach source [regexp -all -inline {\S+} $sources] {
+            if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS}} {
+                lappend names $name
+            }
+        }
+    }
+    close $in
+    return [lsort -unique $names]
+}
+
 if {!$full_route} {
+    # The nets of those markers lose their wires as well. In run x3 three
+    # Metal5 shorts at the east mouth of ring pair A held through twenty
+    # iterations with both nets' wires kept.
+    if {[info exists ::env(PXM_MARKERS)] && [file exists $::env(PXM_MARKERS)]} {
+        foreach name [marker_nets $::env(PXM_MARKERS)] {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} { error "net $name of $::env(PXM_MARKERS) is not in the design" }
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+            puts "net of a router marker unrouted: $name"
+        }
+    }
     reroute_changed $block $net_before ${prefix}_drc.rpt ${prefix}_maze.log ${prefix}_antennas.txt
     write_db $::env(PXM_OUT)
     stamp_time "done"
