@@ -60,7 +60,7 @@ for {set round $first_round} {$round <= $max_rounds + 1} {incr round} {
     set counts [dict create {*}[read $in]]
     close $in
     lappend history [list $round [dict get $counts over_limit] [dict get $counts over_target]]
-    if {!$repair || [dict get $counts over_target] == 0} break
+    if {!$repair || ([dict get $counts over_target] == 0 && [dict get $counts hold_slack] >= 0)} break
     set input $output
 }
 

@@ -75,26 +75,39 @@ read_corners [list slow ${prefix}_slow.spef fast ${prefix}_fast.spef]
 set over_limit  [slew_violations $slew_limit $slew_limit ${prefix}_slew_limit.rpt]
 set over_target [concat [slew_violations $slew_target $slew_limit ${prefix}_slew_target.rpt] \
                      [macro_violations $macro_target]]
+set hold_slack [worst_slack -corner fast -min]
 set counts [open $prefix.counts w]
 puts $counts "over_limit [expr {[llength $over_limit] / 3}]"
 puts $counts "over_target [expr {[llength $over_target] / 3}]"
+puts $counts "hold_slack $hold_slack"
 close $counts
 puts "[expr {[llength $over_limit] / 3}] pins over their limits, [expr {[llength $over_target] / 3}] over the repair targets"
 timing_summary ${prefix}_timing.txt "extracted, [file tail $::env(PXM_IN)]"
 
-if {!$::env(PXM_REPAIR) || [llength $over_target] == 0} {
+if {!$::env(PXM_REPAIR) || ([llength $over_target] == 0 && $hold_slack >= 0)} {
     stamp_time "done, no repair"
     exit
 }
 
-# ============================================================================
-# Stronger drivers
-# ============================================================================
 set net_before  [net_signatures $block]
 set cell_before [cell_signatures $block]
 if {!$full_route} {
     global_route -start_incremental
 }
+
+# ============================================================================
+# Hold on the extraction
+# ============================================================================
+# The placement estimate of the later repair read four scan-data paths at
+# over +0.05 ns that the extraction, like sign-off, read at -0.015 ns
+# (run x3), so hold is repaired first on the extracted parasitics.
+if {$hold_slack < 0} {
+    repair_timing -hold -hold_margin 0.05 -verbose
+}
+
+# ============================================================================
+# Stronger drivers
+# ============================================================================
 
 set families [family_sizes]
 set worst_of [violating_nets $over_target]
