@@ -33,8 +33,7 @@ sdc  = ["eco/pxm_shift.sdc"]
 start  = "build/pxm/base/results/ihp-sg13g2/pxm/base/6_final.odb"
 keep   = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["TopMetal1", "TopVia1"]
-except = ["FILLER_*"]
-reason = "The production limits came after netlist freeze: only sizes and buffers may change, on the base revision's clock trees, pins and grid. Fill cells are taken out before the ECO and placed again after it, so they are left out of the comparison; they are no standard cells of the allowance."
+reason = "The production limits came after netlist freeze: only sizes and buffers may change, on the base revision's clock trees, pins and grid."
 
 # ============================================================================
 # Allowance of the ECO
