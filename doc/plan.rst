@@ -338,7 +338,12 @@ same layer adjustments, diodes at global route and three antenna passes.
 Cells that the round left in place are locked while the diodes are placed.
 The new cells change every mask from the base layers up, so the full route
 changes no mask that the ECO had left alone. Later rounds change a few
-hundred nets and route only those. It only resizes drivers and adds buffers and hold cells: ports, logic,
+hundred nets and route only those, together with the nets of any router
+marker that the round before left. Each round repairs hold on its
+extraction before it repairs slew, because with 60 ps of uncertainty the
+placement estimate read four scan-data paths above the 0.05 ns margin
+that sign-off read at -0.015 ns (run x3). The rounds go on while a pin
+is over its bound or hold fails, for three repairs at most. It only resizes drivers and adds buffers and hold cells: ports, logic,
 clock trees, pins, outline and the TopMetal1 grid are frozen in
 signoff/pxm_production.toml, which also bounds the moved cells as a goal.
 eco/production.tcl counts the moved cells and the added area against the

@@ -80,6 +80,14 @@ write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fi
     $eco_results/6_final.v
 file copy -force ${prefix}_timing.txt $eco_reports/6_timing.txt
 
+# Layout picture, offscreen as in the base revision's last stage
+gui::show "" false
+gui::fit
+gui::set_display_controls "Nets/Power"                 visible false
+gui::set_display_controls "Nets/Ground"                visible false
+gui::set_display_controls "Instances/Physical/Fill cell" visible false
+save_image -width 1200 $eco_reports/6_final.png
+
 # ============================================================================
 # Allowance
 # ============================================================================

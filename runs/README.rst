@@ -70,7 +70,10 @@ utilization is standard cells and macros over the core.
    r9     r9 slew database        sign-off       +0.241 s    0.000 s    +0.050 s   0         0 / 0      0    1.232 / 48.2%          slew_r9.rst
    cg1    clock-gate inference    global route   -1.815      -34.81     +0.011     0 **      not run    n/a  n/a                    clock_gate_cg1.rst
    x1     r9 final database       production     +0.241 x    0.000 x    +0.030 x   0         5 after 1  57   n/a                    production_x1.rst
-   x2     r9 final, buffers mid   production     +0.241 x    0.000 x    +0.030 x   0         running    n/a  n/a                    production_x1.rst
+   x2     r9 final, buffers mid   production     +0.241 x    0.000 x    +0.030 x   0         stopped    n/a  n/a                    production_x1.rst
+   x3     r9 final, full route    ECO, sign-off  +0.076 s    0.000 s    -0.015 s   0         3 / 0      0    1.250 / 48.4%          production_x3.rst
+   x4     x3 round 2 database     ECO, stopped   n/a         n/a        n/a        n/a       stopped    n/a  n/a                    production_x3.rst
+   x5     x3 round 2 database     ECO, sign-off  +0.204 s    0.000 s    +0.050 s   0         0 / 0      0    1.251 / 48.4%          production_x3.rst
    =====  ======================  =============  ==========  =========  =========  ========  =========  ===  =====================  ==========================
 
 The DRC column of the detailed route gives the router's markers after its

@@ -33,13 +33,25 @@ this commit is the one of run r9.
 
 The production revision is an ECO on run r9's database
 (`eco/production.tcl`, `signoff/pxm_production.toml`, `doc/plan.rst`,
-Section 7). It is **not signed off**: its first two runs, x1 and x2, had
-not finished at this commit (`runs/production_x1.rst`). Their first round
-strengthened 1,252 nets and moved 324 resized cells (0.51% of the
-standard cells), and detailed routing of the 3,125 changed nets took two
-hours in run x1, held up at two channel mouths. Run x2, with the new
-buffers halfway to their loads, routed worse at the west mouth, so the ECO
-script at this commit is run x1's.
+Section 7). It is **signed off**: run x5 gave **SIGNOFF PASS** (30
+checks passed; rebuilt, levels, faults and record not applicable), and the
+own checks pass at the production limits (`runs/signoff_x5.txt`,
+`runs/production_x3.rst`). The ECO added 1,250
+cells (buffers, hold cells and diodes), moved 391 of the base revision's
+64,112 standard cells (0.61%, allowance 2%) and added 1.60% of cell area
+(allowance 3%). Its first round routes every signal net again, because
+routed incrementally around the kept wires the 3,125 changed nets of that
+round did not converge at two channel mouths (runs x1 and x2,
+`runs/production_x1.rst`).
+
+Run x5 is not one `make production`: its first two rounds are run x3's,
+made at commits 7f238ec and 1935c3d in run r9's build folder, and its
+third round and the measuring round ran at commit dbab4ca on run x3's
+second-round database. The ECO script at this commit repairs hold on the
+extraction in every round, which run x3's second round did not, so a
+rerun from run r9's database would differ from run x5 from the second
+round on. It was not run. This commit adds only the layout picture to
+the ECO script.
 
 The table below gives each target of the requirements against its measured
 value and the run that produced it.
@@ -65,7 +77,7 @@ value and the run that produced it.
 | Utilization, routed | 50% +/- 2 points | 48.17% | own check, run r9 |
 | Scan chains, reset X, TopMetal2 | pass | pass, pass, pass | own checks, run r9 |
 | Outline | 1.5 times as tall as wide | 2,510 x 3,765 um now; 2,460 x 3,690 um at 50% from the routed areas (2,470 x 3,705 um from run r7's) | areas of run r8, derived in `doc/plan.rst`, Section 1.1.1 |
-| Production revision | hold 60 ps, slew 0.8 ns, hold cells < 8%, 2% cells moved, 3% area added, setup >= 0 | not signed off; at the start, run r9's database reads 3,565 slow-corner pins over 0.8 ns (or an SRAM input's 0.5952) and +0.030 ns hold at 60 ps; runs x1 and x2 unfinished | `runs/production_x1.rst`; open |
+| Production revision | hold 60 ps, slew 0.8 ns, hold cells < 8%, 2% cells moved, 3% area added, setup >= 0 | SIGNOFF PASS: setup +0.204 ns, hold +0.050 ns at 60 ps, worst slew 0.74 ns, hold cells 1.82%, 0.61% of cells moved, 1.60% of area added; stricter antenna deck at most 202.5 | `signoff` and own checks, run x5; antenna deck by hand on run x5's GDS |
 
 ## Known limits
 
@@ -84,16 +96,18 @@ value and the run that produced it.
   gated 1,686 flops with 47 gates and cut workload power by about 10%, but
   read -1.815 ns setup after global route against -0.147 ns, so it is not
   part of the signed-off netlist.
-- The global-route stage and the ECO rounds count overflow from the router's
-  congestion report file and read a missing file as none. The incremental
+- The global-route stage, the ECO rounds and the production ECO's full
+  route count overflow from the router's congestion report file and read a
+  missing file as none. The incremental
   route after repair writes no such file, and run cg1 showed one overflowed
   Metal2 track there in the router's log that the stage counted as 0. Every
   signed-off run's detailed route ended with no marker, so no result rests
   on that count, but the count itself is not a check.
 - The stricter antenna deck of the tool notes, run by hand on run r9's GDS,
   marks four gates inside SRAM macros at ratios of 228 to 249, over the 220
-  that may stand (`runs/slew_r9.rst`, Section 4). Neither `signoff` nor the
-  kit's deck marks them.
+  that may stand (`runs/slew_r9.rst`, Section 4), so the base revision keeps
+  them. Neither `signoff` nor the kit's deck marks them. On the production
+  revision's GDS (run x5) the deck's highest ratio is 202.5.
 - The content stamps list their inputs by absolute path, so a checkout or
   build folder at another path reruns every stage even where no content
   changed.
