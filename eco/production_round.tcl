@@ -108,7 +108,6 @@ if {$hold_slack < 0} {
 # ============================================================================
 # Stronger drivers
 # ============================================================================
-
 set families [family_sizes]
 set worst_of [violating_nets $over_target]
 set log [open ${prefix}_fixes.txt w]

@@ -216,6 +216,12 @@ inside SRAM macros at 228 to 249, and the full route of the first round
 took those away. The picture of the production revision is
 ``runs/pxm_production_x5.png``.
 
+``make handoff-production`` then wrote the production revision's GDS, LEF,
+netlist, SPEF, SDC and one Liberty view a corner from run x5's database.
+The views differ by corner as they should: the clock-to-output of
+ahb_hrdata at the smallest load reads 1.773 ns slow, 1.116 ns typical and
+0.748 ns fast.
+
 6 What was not run
 ==================
 
