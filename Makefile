@@ -115,8 +115,12 @@ clean-flow:
 # ============================================================================
 # The checks of every landing: sign-off's RTL groups with mutants, the flow
 # through placement with its checks, and the early constraint run.
-.PHONY: test signoff-rtl
-test: signoff-rtl ci-flow early
+.PHONY: test signoff-rtl route-checks-test
+test: route-checks-test signoff-rtl ci-flow early
+
+# The flow's overflow and marker counts on good and bad router output
+route-checks-test:
+	tclsh tests/route_checks_test.tcl
 
 # The mutants take most of CI's time, so they get threads of their own.
 RTL_CORES ?= $(NUM_CORES)

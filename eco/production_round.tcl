@@ -20,6 +20,7 @@ source [file join [file dirname [file normalize [info script]]] .. flow common.t
 source $flow_dir/timing_report.tcl
 source $flow_dir/clock_report.tcl
 source $flow_dir/slew_repair.tcl
+source $flow_dir/route_checks.tcl
 
 foreach name {PXM_IN PXM_OUT PXM_SDC PXM_SLEW_LIMIT PXM_PREFIX PXM_REPAIR PXM_FULL_ROUTE} {
     if {![info exists ::env($name)]} { error "production_round.tcl needs $name" }
@@ -196,25 +197,6 @@ proc unlock_cells {locked} {
     check_placement -verbose
 }
 
-# Violations in a router or congestion report, one 'violation type' line
-# each; a line of another kind stops the round.
-proc violation_count {path} {
-    if {![file exists $path]} { return 0 }
-    set count 0
-    set in [open $path]
-    while {[gets $in line] >= 0} {
-        set line [string trim $line]
-        if {[string match "violation type:*" $line]} {
-            incr count
-        } elseif {$line ne "" && ![regexp {^(srcs:|comment:|bbox = |layer:|type:)} $line]} {
-            close $in
-            error "unparsed line in $path: $line"
-        }
-    }
-    close $in
-    return $count
-}
-
 set rerouted 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
@@ -235,9 +217,9 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.0
 pin_access
 file delete ${prefix}_congestion.rpt
-global_route -allow_congestion -congestion_report_file ${prefix}_congestion.rpt \
-    -congestion_iterations 100 -verbose
-set overflow [violation_count ${prefix}_congestion.rpt]
+tee -variable grt_output [list global_route -allow_congestion \
+    -congestion_report_file ${prefix}_congestion.rpt -congestion_iterations 100 -verbose]
+set overflow [route_overflow $grt_output ${prefix}_congestion.rpt]
 puts "global route overflow: $overflow gcells"
 if {$overflow > 10} {
     write_db ${prefix}_grt_failed.odb

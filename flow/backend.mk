@@ -88,7 +88,7 @@ PRODUCTION_OBJECTS := $(BUILD_DIR)/production/objects
 
 .PHONY: production signoff-production
 
-$(eval $(call stamp,production,$(RESULTS)/6_final.odb eco/production.tcl eco/production_round.tcl eco/pxm_func.sdc flow/slew_repair.tcl flow/extract_db.tcl $(REPORT_TCL) $(FLOW_COMMON)))
+$(eval $(call stamp,production,$(RESULTS)/6_final.odb eco/production.tcl eco/production_round.tcl eco/pxm_func.sdc flow/slew_repair.tcl flow/extract_db.tcl flow/route_checks.tcl $(REPORT_TCL) $(FLOW_COMMON)))
 
 production: $(PRODUCTION)/6_final.gds
 
