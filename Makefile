@@ -32,11 +32,14 @@ all: place
 # Content stamps
 # ============================================================================
 # A stage reruns only when the content of one of its inputs has changed: each
-# stamp is rewritten only when the checksums of its inputs differ.
+# stamp is rewritten only when the checksums of its inputs differ. Paths in a
+# stamp are relative to the build folder (BUILD/) or the checkout, so that a
+# checkout or build folder elsewhere finds its stamps unchanged.
 define stamp
 $(STAMPS)/$(1).sum: $(2) FORCE
 	@mkdir -p $(STAMPS)
-	@sha256sum $(2) > $$@.new 2>/dev/null || { rm -f $$@.new; echo "missing input of $(1)"; exit 1; }
+	@sums=$$$$(sha256sum $(2) 2>/dev/null) || { echo "missing input of $(1)"; exit 1; }; \
+	printf '%s\n' "$$$$sums" | sed -e 's|  $(BUILD_DIR)/|  BUILD/|' -e 's|  $(CURDIR)/|  |' > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
