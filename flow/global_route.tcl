@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/timing_report.tcl
 source $flow_dir/clock_report.tcl
+source $flow_dir/route_checks.tcl
 
 set ::clock_tree_built 1
 load_stage 4_cts.odb
@@ -16,26 +17,17 @@ set_placement_padding -global -left 1 -right 1
 # Route, and stop with the congestion map unless the overflow is a few
 # gcells. After 100 iterations the p10 tree kept 3 gcells over by one track
 # at the mouth of the east table channel, which the detailed router takes up,
-# so up to ten such gcells are let through and counted.
+# so up to ten such gcells are let through and counted. The router prints
+# its final congestion table only with -verbose on an incremental route,
+# and writes the report file only when overflow is left, so the count comes
+# from the table (route_checks.tcl).
 set overflow_limit 10
 
 proc route_or_stop {report args} {
     global overflow_limit
     file delete $report
-    global_route -allow_congestion -congestion_report_file $report {*}$args
-    set overflow 0
-    if {[file exists $report]} {
-        set in [open $report]
-        while {[gets $in line] >= 0} {
-            set line [string trim $line]
-            if {[string match "violation type:*" $line]} {
-                incr overflow
-            } elseif {$line ne "" && ![regexp {^(srcs:|comment:|bbox = )} $line]} {
-                error "unparsed line in $report: $line"
-            }
-        }
-        close $in
-    }
+    tee -variable output [list global_route -allow_congestion -congestion_report_file $report -verbose {*}$args]
+    set overflow [route_overflow $output $report]
     puts "global route overflow: $overflow gcells ($report)"
     if {$overflow > $overflow_limit} {
         save_stage 5_1_grt_failed.odb
@@ -63,7 +55,7 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.0
 
 pin_access
-set overflow [route_or_stop $reports_dir/5_1_congestion.rpt -congestion_iterations 100 -verbose]
+set overflow [route_or_stop $reports_dir/5_1_congestion.rpt -congestion_iterations 100]
 
 estimate_parasitics -global_routing
 timing_summary $reports_dir/5_1_timing_routed.txt "global route"
