@@ -16,7 +16,15 @@ build/pxm/handoff/base from the signed-off database, and
 build/pxm/handoff/production (flow/handoff_views.tcl and
 flow/handoff_liberty.tcl). The timing views are written one corner to a
 session, because with several corners loaded the fast view takes the slow
-corner's clock-to-output and hides hold misses at the chip.
+corner's clock-to-output and hides hold misses at the chip. They are
+written without the constraints' driving cells, because the model would
+count a port's driver into every arc from that port and the chip counts
+its own driver again. With the driver of core_clk counted, the clock-to-output
+arcs of the fast view were about 19 ps longer (ahb_hrdata[0], run x5's
+database), which reads hold at the chip as better than it is. The SDC
+copies stand alone, with the base revision's file inlined where the
+production revision's file sources it, and need only the sign-off tool's
+helper for port budgets (section 4).
 
 .. table:: Views
 

@@ -141,8 +141,8 @@ $(1)/pxm.lef: $(2) flow/handoff_views.tcl
 	@mkdir -p $(LOGS)
 	PXM_ODB=$(2) PXM_OUT=$(1) $$(OPENROAD) flow/handoff_views.tcl > $(LOGS)/handoff_$$(notdir $(1)).log 2>&1 || { tail -20 $(LOGS)/handoff_$$(notdir $(1)).log; exit 1; }
 	cp $(3) $(1)/pxm.gds
-	cp $(4) $(1)/pxm_func.sdc
-	cp $(5) $(1)/pxm_shift.sdc
+	scripts/inline_sdc.py $(4) > $(1)/pxm_func.sdc
+	scripts/inline_sdc.py $(5) > $(1)/pxm_shift.sdc
 
 $(1)/pxm_%.lib: $(1)/pxm.lef flow/handoff_liberty.tcl
 	PXM_ODB=$(2) PXM_OUT=$(1) PXM_SDC=$(CURDIR)/$(4) PXM_CORNER=$$* $$(OPENROAD) flow/handoff_liberty.tcl > $(LOGS)/handoff_$$(notdir $(1))_$$*.log 2>&1 || { tail -20 $(LOGS)/handoff_$$(notdir $(1))_$$*.log; exit 1; }

@@ -21,6 +21,13 @@ read_liberty [sram_liberty [dict get $sram_corners $corner]]
 read_db $::env(PXM_ODB)
 read_spef [expr {$corner eq "typ" ? "$out/pxm.spef" : "$out/pxm_$corner.spef"}]
 
+# The views carry no input drivers. write_timing_model counts a port's
+# driving cell into every arc from that port (about 25 ps on the clock
+# input), and the top counts its own driver again, which reads hold at the
+# top better than flat timing does.
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell {args} {}
+
 set ::clock_tree_built 1
 read_sdc $::env(PXM_SDC)
 write_timing_model -library_name pxm_$corner -cell_name pxm $out/pxm_$corner.lib
