@@ -17,9 +17,9 @@ REPORT_TCL   := flow/clock_report.tcl flow/timing_report.tcl
 $(eval $(call stamp,cts,$(RESULTS)/3_4_placed.odb flow/cts.tcl $(REPORT_TCL) $(FLOW_COMMON)))
 $(eval $(call stamp,grt,$(RESULTS)/4_cts.odb flow/global_route.tcl flow/route_checks.tcl $(REPORT_TCL) $(FLOW_COMMON)))
 $(eval $(call stamp,drt,$(RESULTS)/5_1_grt.odb flow/detail_route.tcl $(FLOW_COMMON)))
-$(eval $(call stamp,eco,$(RESULTS)/5_2_route.odb flow/eco.tcl flow/extract.tcl flow/route_checks.tcl $(REPORT_TCL) $(FLOW_COMMON)))
-$(eval $(call stamp,eco2,$(RESULTS)/5_3_eco.odb flow/eco_round2.tcl flow/extract.tcl flow/route_checks.tcl $(REPORT_TCL) $(FLOW_COMMON)))
-$(eval $(call stamp,eco3,$(RESULTS)/5_4_eco.odb flow/eco_round3.tcl flow/extract.tcl flow/route_checks.tcl $(REPORT_TCL) $(FLOW_COMMON)))
+$(eval $(call stamp,eco,$(RESULTS)/5_2_route.odb flow/eco.tcl flow/extract.tcl $(REPORT_TCL) $(FLOW_COMMON)))
+$(eval $(call stamp,eco2,$(RESULTS)/5_3_eco.odb flow/eco_round2.tcl flow/extract.tcl $(REPORT_TCL) $(FLOW_COMMON)))
+$(eval $(call stamp,eco3,$(RESULTS)/5_4_eco.odb flow/eco_round3.tcl flow/extract.tcl $(REPORT_TCL) $(FLOW_COMMON)))
 $(eval $(call stamp,eco4,$(RESULTS)/5_5_eco.odb flow/eco_slew.tcl flow/slew_round.tcl flow/slew_repair.tcl flow/extract_db.tcl $(REPORT_TCL) $(FLOW_COMMON)))
 $(eval $(call stamp,final,$(RESULTS)/5_6_eco.odb flow/finish.tcl $(REPORT_TCL) $(FLOW_COMMON)))
 

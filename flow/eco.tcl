@@ -12,7 +12,6 @@
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/timing_report.tcl
 source $flow_dir/clock_report.tcl
-source $flow_dir/route_checks.tcl
 
 set ::clock_tree_built 1
 load_stage 5_2_route.odb
@@ -154,9 +153,16 @@ puts "nets to reroute: $rerouted"
 # detailed route stopped on them (DRT-0352, runs e6 and e7). A route left
 # overflowed stops the stage here instead.
 file delete $reports_dir/5_3_congestion.rpt
-tee -variable grt_output [list global_route -end_incremental -congestion_iterations 10 \
-    -congestion_report_file $reports_dir/5_3_congestion.rpt -verbose]
-set eco_overflow [route_overflow $grt_output $reports_dir/5_3_congestion.rpt]
+global_route -end_incremental -congestion_iterations 10 \
+    -congestion_report_file $reports_dir/5_3_congestion.rpt
+set eco_overflow 0
+if {[file exists $reports_dir/5_3_congestion.rpt]} {
+    set in [open $reports_dir/5_3_congestion.rpt]
+    while {[gets $in line] >= 0} {
+        if {[string match "violation type:*" [string trim $line]]} { incr eco_overflow }
+    }
+    close $in
+}
 puts "incremental global route overflow: $eco_overflow gcells"
 # The antenna passes below reroute their nets through the same router, which
 # keeps the last call's settings; they run with its default 50 iterations,

@@ -20,7 +20,6 @@
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/timing_report.tcl
 source $flow_dir/clock_report.tcl
-source $flow_dir/route_checks.tcl
 
 proc stamp_time {what} {
     puts "[clock format [clock seconds] -format %H:%M:%S -gmt 1] $what"
@@ -156,9 +155,16 @@ foreach net [$block getNets] {
 puts "nets to reroute: $rerouted"
 stamp_time "global route"
 file delete $reports_dir/5_4_congestion.rpt
-tee -variable grt_output [list global_route -end_incremental -congestion_iterations 10 \
-    -congestion_report_file $reports_dir/5_4_congestion.rpt -verbose]
-set eco_overflow [route_overflow $grt_output $reports_dir/5_4_congestion.rpt]
+global_route -end_incremental -congestion_iterations 10 \
+    -congestion_report_file $reports_dir/5_4_congestion.rpt
+set eco_overflow 0
+if {[file exists $reports_dir/5_4_congestion.rpt]} {
+    set in [open $reports_dir/5_4_congestion.rpt]
+    while {[gets $in line] >= 0} {
+        if {[string match "violation type:*" [string trim $line]]} { incr eco_overflow }
+    }
+    close $in
+}
 puts "incremental global route overflow: $eco_overflow gcells"
 grt::set_congestion_iterations 50
 
