@@ -2681,15 +2681,22 @@ module pxm_tb;
   endtask
 
   // ==========================================================================
-  // Main sequence
+  // Start and end of a run
   // ==========================================================================
-  initial begin
+  function automatic string requested_run();
+    string name;
+    name = "workload";
+    void'($value$plusargs("test=%s", name));
+    return name;
+  endfunction
+
+  // Clocks, watchdog and both resets; returns with the core up and bench_live set
+  task automatic start_run();
     // plusargs
-    test_name = "workload";
+    test_name = requested_run();
     seed = 1;
     core_period = 9.434;
     fabric_period = 13.333;
-    void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", core_period));
     test_rng   = 64'h9E37_79B9_7F4A_7C15 ^ longint'(seed) * 64'h0000_0001_0000_01B3;
@@ -2840,21 +2847,9 @@ module pxm_tb;
     core_reset_release();
     wait_core_up();
     bench_live = 1;
+  endtask
 
-    case (test_name)
-      "workload":     test_workload();
-      "order":        test_order();
-      "rewrite":      test_rewrite();
-      "badtable":     test_badtable();
-      "random":       test_random();
-      "core_reset":   test_core_reset();
-      "fabric_reset": test_fabric_reset();
-      "crossing":     test_crossing();
-      "regs":         test_regs();
-      "release":      test_release();
-      default:        fail($sformatf("unknown test %s", test_name));
-    endcase
-
+  task automatic close_run();
     // nothing may be left over
     if (test_name != "workload") begin
       wait_core(50);
@@ -2863,6 +2858,89 @@ module pxm_tb;
     note($sformatf("%0d groups checked, %0d rows, %0d frames, %0d source beats", sb_groups_checked, sb_rows_done,
                    sb_frames_done, beats_accepted));
     finish_run();
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+  // One process for each run. Verilator inlines every task that waits into
+  // the process that calls it, and a single process holding all the runs
+  // took minutes to compile.
+  //
+  // The selected process runs the start-up itself. A process woken by
+  // bench_live would start after the AHB master has taken its queue on that
+  // fabric edge, and every run would move by a fabric cycle.
+  initial if (requested_run() == "workload") begin
+    start_run();
+    test_workload();
+    close_run();
+  end
+
+  initial if (requested_run() == "order") begin
+    start_run();
+    test_order();
+    close_run();
+  end
+
+  initial if (requested_run() == "rewrite") begin
+    start_run();
+    test_rewrite();
+    close_run();
+  end
+
+  initial if (requested_run() == "badtable") begin
+    start_run();
+    test_badtable();
+    close_run();
+  end
+
+  initial if (requested_run() == "random") begin
+    start_run();
+    test_random();
+    close_run();
+  end
+
+  initial if (requested_run() == "core_reset") begin
+    start_run();
+    test_core_reset();
+    close_run();
+  end
+
+  initial if (requested_run() == "fabric_reset") begin
+    start_run();
+    test_fabric_reset();
+    close_run();
+  end
+
+  initial if (requested_run() == "crossing") begin
+    start_run();
+    test_crossing();
+    close_run();
+  end
+
+  initial if (requested_run() == "regs") begin
+    start_run();
+    test_regs();
+    close_run();
+  end
+
+  initial if (requested_run() == "release") begin
+    start_run();
+    test_release();
+    close_run();
+  end
+
+  // any other name
+  initial begin
+    case (requested_run())
+      "workload", "order", "rewrite", "badtable", "random", "core_reset", "fabric_reset", "crossing", "regs",
+      "release": ;
+      default: begin
+        start_run();
+        fail($sformatf("unknown test %s", test_name));
+        close_run();
+      end
+    endcase
   end
 
 endmodule
