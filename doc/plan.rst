@@ -291,6 +291,18 @@ no pin is over its bound, after three repairs at most, and a last session
 measures the result. The same rounds make the production
 revision (Section 7).
 
+The global-route stage and the production ECO's full route allow
+congestion and judge it themselves, up to ten overflowed gcells. The
+router writes its congestion report file only when overflow is left, and
+prints its final congestion table on an incremental route only with
+-verbose, so both routes run with -verbose and take the count from that
+table (flow/route_checks.tcl). A route without the table, or whose table
+and report file disagree, stops the stage. Before, the stage read a missing
+file as no overflow, and run cg1 had one Metal2 track over that it counted
+as none. The ECO rounds and the slew rounds route incrementally without
+-allow_congestion, so the router itself stops them on any overflow
+(GRT-0116, seen in a probe on run r9's clock-tree database).
+
 6 RTL freeze
 ============
 

@@ -28,8 +28,15 @@ commits 8a881ec and 49aa4c5, in run r8's build folder. Run r8 was
 `make signoff` of commit 0b7cb55 from an empty folder (`runs/full_r8.rst`);
 by their content stamps, every stage up to the third ECO round is run r8's,
 and run r9 ran the new slew stage, fill, the final views, GDS and sign-off.
-The slew stage took run r8's 47 slow-corner slew pins to none. The flow at
-this commit is the one of run r9.
+The slew stage took run r8's 47 slow-corner slew pins to none.
+
+The base flow at this commit differs from run r9's in one stage script:
+the global-route stage now reads its overflow from the router's final
+congestion table (`doc/plan.rst`, Section 5). Run g1 reran that stage at
+commit d148c7d on run r9's clock-tree database, in a copy of run r9's
+build folder, and wrote a database identical to run r9's (same SHA-256),
+so every later stage's content stamp still matches and no later stage
+reruns (`runs/grt_g1.rst`).
 
 The production revision is an ECO on run r9's database
 (`eco/production.tcl`, `signoff/pxm_production.toml`, `doc/plan.rst`,
@@ -96,21 +103,15 @@ value and the run that produced it.
   gated 1,686 flops with 47 gates and cut workload power by about 10%, but
   read -1.815 ns setup after global route against -0.147 ns, so it is not
   part of the signed-off netlist.
-- The global-route stage, the ECO rounds and the production ECO's full
-  route count overflow from the router's congestion report file and read a
-  missing file as none. The incremental
-  route after repair writes no such file, and run cg1 showed one overflowed
-  Metal2 track there in the router's log that the stage counted as 0. Every
-  signed-off run's detailed route ended with no marker, so no result rests
-  on that count, but the count itself is not a check.
 - The stricter antenna deck of the tool notes, run by hand on run r9's GDS,
   marks four gates inside SRAM macros at ratios of 228 to 249, over the 220
   that may stand (`runs/slew_r9.rst`, Section 4), so the base revision keeps
   them. Neither `signoff` nor the kit's deck marks them. On the production
   revision's GDS (run x5) the deck's highest ratio is 202.5.
-- The content stamps list their inputs by absolute path, so a checkout or
-  build folder at another path reruns every stage even where no content
-  changed.
+- Run r9's and run x5's hand-off views were written with the constraints'
+  driving cells, which put core_clk's driver into every clock-to-output arc
+  (19 ps at the fast corner on ahb_hrdata[0]). The hand-off recipes at this
+  commit leave the drivers out (`doc/integration.rst`, Section 1).
 - The model and the depth study were committed after the first full RTL
   (`doc/model.rst`, Section 2.3).
 
@@ -124,7 +125,8 @@ Debian package `rumur`.
 
 ## Use
 
-    make test          # the CI checks: signoff lock, design, bench, coverage, mutants; flow through placement
+    make test          # the CI checks: route-count test, signoff lock, design, bench, coverage, mutants;
+                       # flow through placement
     make synth         # ORFS synthesis, cell count
     make place         # floorplan, macros, pins, scan, grid, placement
     make finish        # clock trees, global and detailed route, repair on extracted parasitics, fill, GDS
@@ -139,10 +141,18 @@ Debian package `rumur`.
     make model         # Murphi models (outside CI, about five minutes)
     make model-rate    # sustained rate of the reference layout at depths 12, 16, 24
 
-`build/` holds every result and is never committed. The test command that CI
-runs is `make test`. CI took 24 minutes (1,424 s) on the landing of commit
-0c34ac6, with the mutants at ten threads (`RTL_CORES`) beside the flow
-through placement, against an aim of 20.
+`build/` holds every result and is never committed. Each stage's content
+stamp names its inputs relative to the build folder and the checkout, so a
+build folder copied to another checkout reruns only the stages whose inputs
+changed. The test command that CI runs is `make test`. CI took 24 minutes
+(1,445 s) on the landing of commit dd693ac, with the mutants at ten threads
+(`RTL_CORES`) beside the flow through placement at four, against an aim of
+20. The bench now compiles in 77 s in place of 264 s (one process for each
+run). On this machine, under load from a twelve-thread run, the RTL groups
+with mutants took 11 minutes at two threads and the flow through placement
+with its checks and the early run took 29 minutes at four (runs ciT and
+ciF at commit 73344a7), so the flow, mostly the repair in detailed
+placement (16 minutes), now sets CI's time.
 
 ## Documents
 
