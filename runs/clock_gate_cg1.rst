@@ -66,6 +66,19 @@ gated branches balanced in the tree and the head-select path given back
 its margin, and a new base revision with its own sign-off. The trial did
 not route in detail, run the ECO rounds or sign-off, or run the placed
 checks, the scan simulation or equivalence. It also found that the
-global-route stage reads a missing congestion report as no overflow (one
-Metal2 track over after repair, in the router's log), which stands in the
-README's known limits.
+global-route stage read a missing congestion report as no overflow (one
+Metal2 track over after repair, in the router's log). The stage now reads
+the router's own table (run g1).
+
+4 Run cg2
+=========
+
+Run cg2 repeated the trial at commit f259a86 at three threads, with
+-balance_levels added to the tree builder's flags to balance the gated
+branches against the free ones. The tree builder reports the flag as
+obsolete (CTS-0132) and ignores it: the trees, the skew (1.920 ns on
+core_clk) and the timing after the tree were the same as run cg1's, so the
+run was stopped in global route. Balancing the gated branches needs the
+treatment that the SRAMs get (``doc/plan.rst``, Section 2.2): the inferred
+gates' clock pins held off the register tree and hung on an earlier branch
+after it, sized from the subtrees' insertion delay. That was not tried.
