@@ -19,8 +19,9 @@ session, because with several corners loaded the fast view takes the slow
 corner's clock-to-output and hides hold misses at the chip. They are
 written without the constraints' driving cells, because the model would
 count a port's driver into every arc from that port and the chip counts
-its own driver again. With the driver of core_clk counted, the clock-to-output
-arcs of the fast view were about 19 ps longer (ahb_hrdata[0], run x5's
+its own driver again. With the driver of core_clk counted, the
+clock-to-output arcs of the base revision's views were 69, 39 and 22 ps
+longer at the slow, typical and fast corners (ahb_hrdata[0], run r9's
 database), which reads hold at the chip as better than it is. The SDC
 copies stand alone, with the base revision's file inlined where the
 production revision's file sources it, and need only the sign-off tool's

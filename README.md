@@ -108,10 +108,12 @@ value and the run that produced it.
   that may stand (`runs/slew_r9.rst`, Section 4), so the base revision keeps
   them. Neither `signoff` nor the kit's deck marks them. On the production
   revision's GDS (run x5) the deck's highest ratio is 202.5.
-- Run r9's and run x5's hand-off views were written with the constraints'
-  driving cells, which put core_clk's driver into every clock-to-output arc
-  (19 ps at the fast corner on ahb_hrdata[0]). The hand-off recipes at this
-  commit leave the drivers out (`doc/integration.rst`, Section 1).
+- The first hand-off views of runs r9 and x5 were written with the
+  constraints' driving cells, which put core_clk's driver into every
+  clock-to-output arc (69 ps slow, 22 ps fast on ahb_hrdata[0] of run r9).
+  The recipes at this commit leave the drivers out, and `make handoff` at
+  commit 4541577 wrote run r9's views again; its LEF, netlist and GDS are
+  the same files as before (`doc/integration.rst`, Section 1).
 - The model and the depth study were committed after the first full RTL
   (`doc/model.rst`, Section 2.3).
 
