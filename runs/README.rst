@@ -76,6 +76,7 @@ utilization is standard cells and macros over the core.
    x3     r9 final, full route    ECO, sign-off  +0.076 s    0.000 s    -0.015 s   0         3 / 0      0    1.250 / 48.4%          production_x3.rst
    x4     x3 round 2 database     ECO, stopped   n/a         n/a        n/a        n/a       stopped    n/a  n/a                    production_x3.rst
    x5     x3 round 2 database     ECO, sign-off  +0.204 s    0.000 s    +0.050 s   0         0 / 0      0    1.251 / 48.4%          production_x3.rst
+   x6     r9 final database       ECO, sign-off  +0.210 s    0.000 s    +0.048 s   0         0 / 0      0    1.251 / 48.4%          production_x6.rst
    =====  ======================  =============  ==========  =========  =========  ========  =========  ===  =====================  ==========================
 
 The DRC column of the detailed route gives the router's markers after its

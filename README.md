@@ -40,25 +40,19 @@ reruns (`runs/grt_g1.rst`).
 
 The production revision is an ECO on run r9's database
 (`eco/production.tcl`, `signoff/pxm_production.toml`, `doc/plan.rst`,
-Section 7). It is **signed off**: run x5 gave **SIGNOFF PASS** (30
-checks passed; rebuilt, levels, faults and record not applicable), and the
-own checks pass at the production limits (`runs/signoff_x5.txt`,
-`runs/production_x3.rst`). The ECO added 1,250
-cells (buffers, hold cells and diodes), moved 391 of the base revision's
-64,112 standard cells (0.61%, allowance 2%) and added 1.60% of cell area
+Section 7). It is **signed off**: run x6, one `make signoff-production` at
+commit 404de0d from run r9's database at twelve threads, gave **SIGNOFF
+PASS** (30 checks passed; rebuilt, levels, faults and record not
+applicable), and the own checks pass at the production limits
+(`runs/signoff_x6.txt`, `runs/production_x6.rst`). The ECO added 1,218
+cells (buffers, hold cells and diodes), moved 390 of the base revision's
+64,112 standard cells (0.60%, allowance 2%) and added 1.58% of cell area
 (allowance 3%). Its first round routes every signal net again, because
 routed incrementally around the kept wires the 3,125 changed nets of that
 round did not converge at two channel mouths (runs x1 and x2,
-`runs/production_x1.rst`).
-
-Run x5 is not one `make production`: its first two rounds are run x3's,
-made at commits 7f238ec and 1935c3d in run r9's build folder, and its
-third round and the measuring round ran at commit dbab4ca on run x3's
-second-round database. The ECO script at this commit repairs hold on the
-extraction in every round, which run x3's second round did not, so a
-rerun from run r9's database would differ from run x5 from the second
-round on. It was not run. This commit adds only the layout picture to
-the ECO script.
+`runs/production_x1.rst`). The ECO scripts at this commit are run x6's.
+Runs x3 to x5 had made the same revision in pieces at four commits
+(`runs/production_x3.rst`).
 
 The table below gives each target of the requirements against its measured
 value and the run that produced it.
@@ -84,7 +78,7 @@ value and the run that produced it.
 | Utilization, routed | 50% +/- 2 points | 48.17% | own check, run r9 |
 | Scan chains, reset X, TopMetal2 | pass | pass, pass, pass | own checks, run r9 |
 | Outline | 1.5 times as tall as wide | 2,510 x 3,765 um now; 2,460 x 3,690 um at 50% from the routed areas (2,470 x 3,705 um from run r7's) | areas of run r8, derived in `doc/plan.rst`, Section 1.1.1 |
-| Production revision | hold 60 ps, slew 0.8 ns, hold cells < 8%, 2% cells moved, 3% area added, setup >= 0 | SIGNOFF PASS: setup +0.204 ns, hold +0.050 ns at 60 ps, worst slew 0.74 ns, hold cells 1.82%, 0.61% of cells moved, 1.60% of area added; stricter antenna deck at most 202.5 | `signoff` and own checks, run x5; antenna deck by hand on run x5's GDS |
+| Production revision | hold 60 ps, slew 0.8 ns, hold cells < 8%, 2% cells moved, 3% area added, setup >= 0 | SIGNOFF PASS: setup +0.210 ns, hold +0.048 ns at 60 ps, no slew pin over its limit, hold cells 1.81%, 0.60% of cells moved, 1.58% of area added; stricter antenna deck at most 202.5 | `signoff` and own checks, run x6; antenna deck by hand on run x6's GDS |
 
 ## Known limits
 
@@ -102,18 +96,23 @@ value and the run that produced it.
   Section 2.1). A trial with Yosys inference (run cg1, `runs/clock_gate_cg1.rst`)
   gated 1,686 flops with 47 gates and cut workload power by about 10%, but
   read -1.815 ns setup after global route against -0.147 ns, so it is not
-  part of the signed-off netlist.
+  part of the signed-off netlist. A second trial (run cg2) asked the tree
+  builder to balance the gated branches with -balance_levels, which this
+  OpenROAD ignores as obsolete; its trees equalled run cg1's.
 - The stricter antenna deck of the tool notes, run by hand on run r9's GDS,
   marks four gates inside SRAM macros at ratios of 228 to 249, over the 220
   that may stand (`runs/slew_r9.rst`, Section 4), so the base revision keeps
   them. Neither `signoff` nor the kit's deck marks them. On the production
-  revision's GDS (run x5) the deck's highest ratio is 202.5.
+  revision's GDS (runs x5 and x6) the deck's highest ratio is 202.5.
 - The first hand-off views of runs r9 and x5 were written with the
   constraints' driving cells, which put core_clk's driver into every
   clock-to-output arc (69 ps slow, 22 ps fast on ahb_hrdata[0] of run r9).
-  The recipes at this commit leave the drivers out, and `make handoff` at
-  commit 4541577 wrote run r9's views again; its LEF, netlist and GDS are
-  the same files as before (`doc/integration.rst`, Section 1).
+  The recipes at this commit leave the drivers out. `make handoff` at
+  commit 4541577 wrote run r9's views again (its LEF, netlist and GDS are
+  the same files as before), and `make handoff-production` at commit
+  6625d17 wrote run x6's (`doc/integration.rst`, Section 1). Both ran in a
+  copy of run r9's build folder whose stamps were checked and rewritten in
+  the relative form.
 - The model and the depth study were committed after the first full RTL
   (`doc/model.rst`, Section 2.3).
 
