@@ -149,11 +149,13 @@ changed. The test command that CI runs is `make test`. CI took 24 minutes
 (1,445 s) on the landing of commit dd693ac, with the mutants at ten threads
 (`RTL_CORES`) beside the flow through placement at four, against an aim of
 20. The bench now compiles in 77 s in place of 264 s (one process for each
-run). On this machine, under load from a twelve-thread run, the RTL groups
-with mutants took 11 minutes at two threads and the flow through placement
-with its checks and the early run took 29 minutes at four (runs ciT and
-ciF at commit 73344a7), so the flow, mostly the repair in detailed
-placement (16 minutes), now sets CI's time.
+run), and the RTL groups with mutants took 5 minutes at six threads (run
+ciT6 at commit 188a242). The flow through placement with its checks and the
+early run then sets CI's time: 22 minutes at eight threads (run ciF8 at
+commit 188a242), most of it the repair in detailed placement (12 minutes),
+so CI now gives the flow eight threads and the RTL groups six. The placed
+database is the same file at four and eight threads, and the same as run
+r9's.
 
 ## Documents
 
