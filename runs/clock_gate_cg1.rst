@@ -73,7 +73,7 @@ the router's own table (run g1).
 4 Run cg2
 =========
 
-Run cg2 repeated the trial at commit f259a86 at three threads, with
+Run cg2 repeated the trial at commit 73344a7 at three threads, with
 -balance_levels added to the tree builder's flags to balance the gated
 branches against the free ones. The tree builder reports the flag as
 obsolete (CTS-0132) and ignores it: the trees, the skew (1.920 ns on
@@ -81,4 +81,45 @@ core_clk) and the timing after the tree were the same as run cg1's, so the
 run was stopped in global route. Balancing the gated branches needs the
 treatment that the SRAMs get (``doc/plan.rst``, Section 2.2): the inferred
 gates' clock pins held off the register tree and hung on an earlier branch
-after it, sized from the subtrees' insertion delay. That was not tried.
+after it, sized from the subtrees' insertion delay. Run cg3 tried that.
+
+5 Run cg3
+=========
+
+A probe on run cg2's tree measured, for each inferred gate, the mean clock
+arrival of its registers against the mean of every core_clk register at
+the slow corner. Nineteen gates were 0.75 to 1.07 ns late, seven 0.27 to
+0.41 ns, and the rest within 0.15 ns or early. Run cg3 adds one step to
+the tree stage, before the macro branch is saved: each gate whose
+registers are over 0.15 ns late is fed from the ancestor net of its leaf
+that takes back about its lateness, through a sg13g2_buf_8 halfway along
+the new wire, and the step runs twice (27 gates moved, then 17). The
+change, with run cg1's, is ``runs/clock_gate_cg3.patch`` against commit
+73344a7. Run cg3 reran the tree and global-route stages from run cg2's
+placed database at twelve threads.
+
+.. table:: Run cg3 against runs r8 and cg1 at global route
+
+   ==========================================  ==================  ==================  ==================
+   Figure                                      r8                  cg1                 cg3
+   ==========================================  ==================  ==================  ==================
+   Cells without ABC buffers                   36,093              32,715              32,715
+   core_clk skew after the tree, slow (ns)     1.368               1.920               1.913
+   core_clk mean insertion, slow (ns)          4.585               4.819               4.771
+   Setup WNS / TNS after repair (ns)           -0.147 / -0.938     -1.815 / -34.81     -0.098 / -0.230
+   Failing setup endpoints                     17                  41                  4
+   Hold WNS, fast (ns)                         +0.049              +0.011              +0.024
+   Hold-cell area (um2)                        18,942              29,197              26,225
+   Standard-cell area (um2)                    1,221,057           n/a                 1,208,528
+   Nets over the fanout limit of 8             0                   0                   3
+   ==========================================  ==================  ==================  ==================
+
+With the gates advanced, setup at global route is better than run r8's,
+on 9% fewer cells, and the repair's worst endpoint is again in the blend
+stage (u_blend.s1_b_q[30]). The skew figure hardly moved, and which
+registers set its extremes was not examined. Three tree nets now
+drive nine loads, which the fanout limit forbids, and hold repair left
++0.024 ns against its 0.05 ns margin. Run cg3 did not route in detail or
+reach sign-off, and its power was not measured. Adopting inference needs
+the fanout fixed, a new base revision through sign-off, and the production
+ECO made again on it.
