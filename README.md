@@ -120,6 +120,10 @@ value and the run that produced it.
   the relative form.
 - The model and the depth study were committed after the first full RTL
   (`doc/model.rst`, Section 2.3).
+- CI misses its aim of 20 minutes: the flow through placement alone took
+  22 minutes at eight threads here (run ciF8), most of it the repair in
+  detailed placement, which gains little from threads (12.5 minutes at
+  eight, 16 at four on a loaded machine).
 
 ## Tools
 
