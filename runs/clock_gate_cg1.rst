@@ -90,13 +90,13 @@ A probe on run cg2's tree measured, for each inferred gate, the mean clock
 arrival of its registers against the mean of every core_clk register at
 the slow corner. Nineteen gates were 0.75 to 1.07 ns late, seven 0.27 to
 0.41 ns, and the rest within 0.15 ns or early. Run cg3 adds one step to
-the tree stage, before the macro branch is saved: each gate whose
-registers are over 0.15 ns late is fed from the ancestor net of its leaf
-that takes back about its lateness, through a sg13g2_buf_8 halfway along
-the new wire, and the step runs twice (27 gates moved, then 17). The
-change, with run cg1's, is ``runs/clock_gate_cg3.patch`` against commit
-73344a7. Run cg3 reran the tree and global-route stages from run cg2's
-placed database at twelve threads.
+the tree stage, once the macro branch is built and before the trees are
+saved: each gate whose registers are over 0.15 ns late is fed from the
+ancestor net of its leaf that takes back about its lateness, through a
+sg13g2_buf_8 halfway along the new wire, and the step runs twice (27 gates
+moved, then 17). The trial's change, with run cg1's, is kept against
+commit 73344a7 in ``runs/clock_gate_cg3.patch``. Run cg3 reran the tree
+and global-route stages from run cg2's placed database at twelve threads.
 
 .. table:: Run cg3 against runs r8 and cg1 at global route
 
@@ -117,9 +117,17 @@ placed database at twelve threads.
 With the gates advanced, setup at global route is better than run r8's,
 on 9% fewer cells, and the repair's worst endpoint is again in the blend
 stage (u_blend.s1_b_q[30]). The skew figure hardly moved, and which
-registers set its extremes was not examined. Three tree nets now
-drive nine loads, which the fanout limit forbids, and hold repair left
-+0.024 ns against its 0.05 ns margin. Run cg3 did not route in detail or
-reach sign-off, and its power was not measured. Adopting inference needs
-the fanout fixed, a new base revision through sign-off, and the production
-ECO made again on it.
+registers set its extremes was not examined. Three tree nets came to
+drive nine loads, which the fanout limit forbids.
+
+Run cg4 is run cg3 with one rule added: a gate is fed from the highest
+ancestor within its lateness that still drives fewer than eight loads.
+The step moved 27 gates, then 15. No net is over the fanout limit after
+the tree, and at global route setup is -0.080 ns (TNS -0.136 ns, two
+endpoints) and hold +0.029 ns, with 25,752 um2 of hold cells (2.13%) and
+no overflow. ``runs/clock_gate_cg3.patch`` holds run cg4's change.
+
+Runs cg3 and cg4 did not route in detail or reach sign-off, and their
+power was not measured; hold repair left less than its 0.05 ns margin.
+Adopting inference needs a new base revision through sign-off, with the
+scan simulation and equivalence, and the production ECO made again on it.

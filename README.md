@@ -98,11 +98,11 @@ value and the run that produced it.
   read -1.815 ns setup after global route against -0.147 ns, so it is not
   part of the signed-off netlist. A second trial (run cg2) asked the tree
   builder to balance the gated branches with -balance_levels, which this
-  OpenROAD ignores as obsolete. A third (run cg3) fed each late inferred
-  gate from higher up the tree and reached -0.098 ns at global route, better
-  than the signed-off netlist's -0.147 ns, on 9% fewer cells; it leaves
-  three tree nets over the fanout limit and has not been routed in detail
-  or signed off, so adopting it needs a new base revision
+  OpenROAD ignores as obsolete. Runs cg3 and cg4 fed each late inferred
+  gate from higher up the tree, and run cg4 reached -0.080 ns at global
+  route with no net over the fanout limit, better than the signed-off
+  netlist's -0.147 ns, on 9% fewer cells. Neither has been routed in
+  detail or signed off, so adopting inference needs a new base revision
   (`runs/clock_gate_cg1.rst`, Section 5).
 - The stricter antenna deck of the tool notes, run by hand on run r9's GDS,
   marks four gates inside SRAM macros at ratios of 228 to 249, over the 220
