@@ -33,7 +33,7 @@ The table below lists the faults found in the first review.
    R2    A blank group completed ahead of an        serious   The queue is a FIFO in allocation order;     Murphi merge model; ``test=order`` (blank
          older group that lost a read, and with               only the head retires, and a slot is         runs behind lost reads, pnl_ready low
          the panel stalled the head slot was                  allocated only while fewer than              for 40 cycles); the R2 fault fails seven
-         reallocated before it was read.                      REORDER_DEPTH groups are unretired.          runs (verification plan, Section 4.1)
+         reallocated before it was read.                      REORDER_DEPTH groups are unretired.          runs (test plan, Section 4.1)
    R3    Depth chosen by cell count alone could     serious   REORDER_DEPTH is the depth nearest 31,000    Model rate at depths 12, 16 and 24
          give 12, where the rate may fall below               cells among those that sustain 3.0 with a    (``make model-rate``); FIGURE
          3.0.                                                 stated margin.                               sustained_rate of ``test=workload``
@@ -41,7 +41,7 @@ The table below lists the faults found in the first review.
          that had landed a cycle earlier.                     gate, opened by that port's tag at t+4.      every run and every word is checked, but
                                                                                                            the R4 fault changes no port of this
                                                                                                            design, so every run passes with it
-                                                                                                           (verification plan, Section 4.2)
+                                                                                                           (test plan, Section 4.2)
    R5    An AHB transfer in the first cycle after   serious   fabric_rst_n is HRESETn, released            Bench runs ``test=fabric_reset`` (access
          fabric reset was answered by a slave                 synchronously, and used without a            in the first cycle after release) and
          still held in reset.                                 synchronizer.                                ``test=core_reset`` (1 to 8 cycles after)

@@ -25,7 +25,7 @@ longer at the slow, typical and fast corners (ahb_hrdata[0], run r9's
 database), which reads hold at the chip as better than it is. The SDC
 copies stand alone, with the base revision's file inlined where the
 production revision's file sources it, and need only the sign-off tool's
-helper for port budgets (section 4).
+procedure for port budgets (Section 4).
 
 .. table:: Views
 

@@ -95,8 +95,8 @@ the spine, about 300 nets a mouth for the 64 A_DOUT captures, 64 A_DIN and
 the address and control pins of each macro. With 100 um channels (runs r1 to
 r7) the mouths had too few horizontal tracks, and the router took the rest
 around the macro column. In run r7, 163 nets were over the slew limit at the
-slow corner, routed 2 to 6 times their pin span (74 of them capture-register
-outputs), and 45 nets over the SRAM inputs' 0.38 ns fast-corner limit were
+slow corner, routed 1.0 to 7.3 times their pin span (74 of them
+capture-register outputs, at 2.4 times on average), and 45 nets over the SRAM inputs' 0.38 ns fast-corner limit were
 routed 3.6 times their span on average. The channels are 160 um from commit
 5f27996 on, which gives each mouth 60% more tracks; the north band, which
 the logic fills only in the spine, gives up the 180 um.
@@ -196,8 +196,8 @@ held against the macro clock, so the lead also adds L to their hold margin.
    ==============================================  ===========
 
 After 5% OCV on both trees only part of the lead can be counted. The
-measured lead after the tree is 0.33 to 0.62 ns at the slow corner and 0.32
-to 0.58 ns at the fast one (run c4). The A_DIN pins need up to 1.05 ns of
+measured lead after the tree is 0.20 to 0.92 ns at the slow corner (mean
+0.50 ns) and 0.09 to 0.49 ns at the fast one (mean 0.24 ns) in run r8. The A_DIN pins need up to 1.05 ns of
 hold at the slow corner, so a few delay cells remain at the macro inputs;
 the plan budgets them at about 1.5% of cell area inside the 6% ceiling.
 
@@ -207,7 +207,7 @@ the plan budgets them at about 1.5% of cell area inside the 6% ceiling.
 The grant loop (request registers, bank decode, write-first and
 lowest-port priority, merge compare, grant, hold or advance) is one cycle
 and is not pipelined. With the request registers beside the arbiter it
-closes with +1.33 ns at placement (run p6).
+closes with +0.89 ns at placement in run r8.
 
 3 Power grid
 ============
@@ -288,8 +288,8 @@ cells are legalized and the changed nets rerouted. Each round runs in a
 session of its own (flow/slew_round.tcl), because insert_buffer stopped
 with EST-0104 in a session that had already routed. The rounds stop when
 no pin is over its bound, after three repairs at most, and a last session
-measures the result. The same rounds make the production
-revision (Section 7).
+measures the result. The production revision runs rounds of the same kind
+from a script of its own (Section 7).
 
 The global-route stage and the production ECO's full route allow
 congestion and judge it themselves, up to ten overflowed gcells. The
@@ -300,8 +300,9 @@ table (flow/route_checks.tcl). A route without the table, or whose table
 and report file disagree, stops the stage. Before, the stage read a missing
 file as no overflow, and run cg1 had one Metal2 track over that it counted
 as none. The ECO rounds and the slew rounds route incrementally without
--allow_congestion, so the router itself stops them on any overflow
-(GRT-0116, seen in a probe on run r9's clock-tree database).
+-allow_congestion. A probe on run r9's clock-tree database saw the router
+stop a full route without that option with GRT-0116. An incremental route
+without it was not probed.
 
 6 RTL freeze
 ============
@@ -335,8 +336,8 @@ they are, so that ``make`` rebuilds the base database first.
 
 The production constraints (eco/pxm_func.sdc and eco/pxm_shift.sdc) read
 the base ones and set the hold uncertainty of both clocks to 60 ps and the
-design's transition limit to 0.8 ns. The ECO runs the rounds of Section 5
-on the base final database with these constraints and a 0.8 ns limit,
+design's transition limit to 0.8 ns. The ECO runs rounds like those of
+Section 5 on the base final database with these constraints and a 0.8 ns limit,
 puts the fill back, and writes the production database, DEF, netlist and
 GDS (eco/production_round.tcl holds one round).
 

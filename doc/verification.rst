@@ -89,8 +89,8 @@ edge n counts from the first core_clk edge after core_rst_n falls.
 
 The bench runs once for each entry below. Every run ends with a watchdog,
 and passes when no check has failed and every expected frame has been
-produced. In sign-off the eleven runs take 11.8 seconds together, of which
-test=workload takes 3.6 and test=release 2.9.
+produced. In run r9's sign-off the eleven runs took 9.4 seconds of
+simulation together, against a budget of 40 seconds.
 
 .. table:: Runs
 
@@ -211,7 +211,7 @@ The following cases are not checked:
 * scan shift, which has its own simulation;
 * a whole 720-line frame of 1,920-pixel lines, since the lines that no row
   reads take the same path as short lines, and each such frame would add
-  about 15 seconds of simulation against the bench's 40 seconds;
+  about 15 seconds of simulation against the bench's budget of 40 seconds;
 * the cycle in which a group is issued, so a held src_sof beat taken too
   early is seen only through the data that its line overwrites.
 

@@ -73,6 +73,8 @@ utilization is standard cells and macros over the core.
    cg3    cg2, gates advanced     global route   -0.098      -0.230     +0.024     0         not run    n/a  1.209 / 47.9%          clock_gate_cg1.rst
    cg4    cg3, fanout rule        global route   -0.080      -0.136     +0.029     0         not run    n/a  1.208 / 47.9%          clock_gate_cg1.rst
    g1     r9 clock-tree database  global route   -0.147      -0.938     +0.049     0         not run    n/a  same file as r9's      grt_g1.rst
+   ciF    188a242, four threads   placed         -0.299      -6.227     -0.028     32.4% *   not run    n/a  same file as r9's      ci_times.rst
+   ciF8   188a242, eight threads  placed         -0.299      -6.227     -0.028     32.4% *   not run    n/a  same file as r9's      ci_times.rst
    x1     r9 final database       production     +0.241 x    0.000 x    +0.030 x   0         5 after 1  57   n/a                    production_x1.rst
    x2     r9 final, buffers mid   production     +0.241 x    0.000 x    +0.030 x   0         stopped    n/a  n/a                    production_x1.rst
    x3     r9 final, full route    ECO, sign-off  +0.076 s    0.000 s    -0.015 s   0         3 / 0      0    1.250 / 48.4%          production_x3.rst

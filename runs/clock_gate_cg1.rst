@@ -9,8 +9,9 @@ Run cg1: clock-gate inference, to global route
 Run cg1 is a trial of Yosys clock-gate inference on the frozen RTL, run at
 four threads from an empty folder through global route on the flow of
 commit 0c34ac6 with two changes. Its reference is run r8 at twelve threads,
-whose netlist has only the 151 gates of the RTL. The trial's changes were
-not committed.
+whose netlist has only the 151 gates of the RTL. The trial's changes are
+not part of the flow. They are kept in ``runs/clock_gate_cg3.patch``
+(Section 5).
 
 1 Changes
 =========
@@ -76,15 +77,16 @@ the router's own table (run g1).
 Run cg2 repeated the trial at commit 73344a7 at three threads, with
 -balance_levels added to the tree builder's flags to balance the gated
 branches against the free ones. The tree builder reports the flag as
-obsolete (CTS-0132) and ignores it: the trees, the skew (1.920 ns on
-core_clk) and the timing after the tree were the same as run cg1's, so the
-run was stopped in global route. Balancing the gated branches needs the
-treatment that the SRAMs get (``doc/plan.rst``, Section 2.2): the inferred
+obsolete (CTS-0132) and ignores it. The trees, the skew (1.920 ns on
+core_clk) and the timing after the tree (setup +0.001 ns, hold +0.049 ns
+after the stage's repair) were the same as run cg1's, so the run was
+stopped in global route. Balancing the gated branches needs the
+treatment that the SRAMs get (``doc/plan.rst``, Sections 2.1 and 2.2): the inferred
 gates' clock pins held off the register tree and hung on an earlier branch
 after it, sized from the subtrees' insertion delay. Run cg3 tried that.
 
-5 Run cg3
-=========
+5 Runs cg3 and cg4
+==================
 
 A probe on run cg2's tree measured, for each inferred gate, the mean clock
 arrival of its registers against the mean of every core_clk register at

@@ -42,6 +42,10 @@ leaf buffers for slow clock pins. Timing is at the slow corner (1.08 V,
    fill, views, GDS    2
    ==================  =======  =================================================================
 
+The synthesis figure of 36,105 counts the 12 SRAM macros as well.
+``scripts/count_cells.sh`` leaves them out and gives 36,093, as in run r8,
+whose synthesis of the same RTL and settings also totals 43,469 cells.
+
 The global-route stage took 71 minutes, most of it in hold repair: on
 global-route parasitics the register tree's skew was 1.85 ns against 0.48
 ns on placement estimates, and the macro lead 1.35 ns against 0.49 ns. Run

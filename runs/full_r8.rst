@@ -109,8 +109,10 @@ slow corner (mean 0.498 ns) and 0.094 to 0.489 ns at the fast one (mean
 
 The global route found no overflow. Against run r4, the wider channels took
 the slew pins before repair from 738 to 298 and the capacitance pins from
-47 to none, and the stage took 8 minutes in place of 71. Detailed routing
-began with setup at -0.147 ns on 17 endpoints.
+47 to none, and the stage took 8 minutes in place of 71. Its antenna
+repair left one net over the ratio after five iterations (414 at the
+first), which the antenna passes of detailed routing cleared. Detailed
+routing began with setup at -0.147 ns on 17 endpoints.
 
 .. table:: Global route of runs r4 and r8
 
@@ -214,8 +216,9 @@ pins and no capacitance pin, with hold cells at 1.61% of cell area.
 ==========
 
 Fill, views and GDS took 3 minutes, and ``signoff run signoff/pxm.toml -j 12``
-on the final database took 38 minutes, most of it in DRC
-(``runs/signoff_r8.txt``). The verdict was SIGNOFF FAIL with 28 checks
+on the final database took 38 minutes, most of it in DRC. The excerpt of
+this first sign-off is ``runs/signoff_r8.txt`` as of commit a33fca7, and
+the file now holds the second run. The verdict was SIGNOFF FAIL with 28 checks
 passed, and every failure but one slew item was a row of the pending list or
 of the record that run r8 had made stale:
 

@@ -31,8 +31,10 @@ incrementally, to see what the router reports.
    ===============================================  ==========================================
 
 So the table is the router's own statement of overflow on every route run
-with -verbose, and a route without -allow_congestion cannot end with
-overflow. The ECO and slew rounds route that way and keep their scripts.
+with -verbose, and the full route without -allow_congestion stopped rather
+than end with overflow. The ECO and slew rounds route incrementally without
+that option and keep their scripts. An incremental route without it was not
+probed.
 
 2 Change
 ========

@@ -12,7 +12,8 @@ revision (``doc/plan.rst``, Section 7) at eight threads. Run x1 is
 beside run r9's sign-off. Run x2 is eco/production.tcl of commit 0cd61a1,
 run by hand in a folder of its own with a copy of run r9's final database.
 Neither had finished when this record was written, and the production
-revision has no sign-off yet.
+revision had no sign-off then. Runs x3 to x6 followed
+(``runs/production_x3.rst``, ``runs/production_x6.rst``).
 
 1 Start
 =======

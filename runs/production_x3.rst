@@ -212,8 +212,8 @@ passed, and the own checks passed (``runs/signoff_x5.txt``):
 The stricter antenna deck of the tool notes, run by hand on run x5's GDS
 at three threads, marks 14 gate areas, the highest at a ratio of 202.5,
 none over the 220 that may stand. On run r9's GDS it had marked four gates
-inside SRAM macros at 228 to 249, and the full route of the first round
-took those away. The picture of the production revision is
+inside SRAM macros at 228 to 249. On run x5's GDS it marks none of them,
+after the full route of the first round. Their nets were not traced. The picture of the production revision is
 ``runs/pxm_production_x5.png``.
 
 ``make handoff-production`` then wrote the production revision's GDS, LEF,
@@ -229,4 +229,5 @@ ahb_hrdata at the smallest load reads 1.773 ns slow, 1.116 ns typical and
 go, was not run: run x5's first two rounds are run x3's, made at commits
 whose first round equals the final one, but whose second round repaired
 hold on the placement estimate only. A full rerun would differ from run x5
-in its second round and may need a third.
+in its second round and may need a third. Run x6 later made the revision
+in one run at commit 404de0d (``runs/production_x6.rst``).

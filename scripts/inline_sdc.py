@@ -4,7 +4,7 @@
 # ============================================================================
 """Print an SDC file with each 'source' of another project SDC replaced by
 that file's text, so that a hand-off copy stands alone. Sources outside the
-project (the sign-off tool's helpers) are kept as they are."""
+project (the sign-off tool's procedures) are kept as they are."""
 
 import re
 import sys

@@ -44,10 +44,11 @@ Section 7). It is **signed off**: run x6, one `make signoff-production` at
 commit 404de0d from run r9's database at twelve threads, gave **SIGNOFF
 PASS** (30 checks passed; rebuilt, levels, faults and record not
 applicable), and the own checks pass at the production limits
-(`runs/signoff_x6.txt`, `runs/production_x6.rst`). The ECO added 1,218
-cells (buffers, hold cells and diodes), moved 390 of the base revision's
-64,112 standard cells (0.60%, allowance 2%) and added 1.58% of cell area
-(allowance 3%). Its first round routes every signal net again, because
+(`runs/signoff_x6.txt`, `runs/production_x6.rst`). The ECO took the
+placed cells from 64,112 to 65,330 (buffers, hold cells and diodes). By
+sign-off's count it added 780 cells, resized 897 and moved 390 (0.60% of
+the base cells, allowance 2%), and added 1.58% of cell area (allowance
+3%). Its first round routes every signal net again, because
 routed incrementally around the kept wires the 3,125 changed nets of that
 round did not converge at two channel mouths (runs x1 and x2,
 `runs/production_x1.rst`). The ECO scripts at this commit are run x6's.
@@ -59,9 +60,9 @@ value and the run that produced it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Sustained rate, reference layout | >= 3.0 subpixels/cycle | 3.664 (bench, every row 0 to 71, row 7 slowest); 3.671 (model, all rows) | `signoff` bench, run r9; model: `make model-rate` |
+| Sustained rate, reference layout | >= 3.0 subpixels/cycle | 3.664 (bench, rows 0 to 71 of one frame, row 7 slowest); 3.671 (model, rows 1 to 719 of two frames); row 0 of a following frame 2.327 (model, see Known limits) | `signoff` bench, run r9; model: `make model-rate` |
 | Uncontended read to reorder slot | <= 5 cycles | 5, asserted in RTL on every grant | every bench run of `signoff`, run r9 |
-| Coverage, mutants | 90% lines and branches; 85% and 70% | 99.3% lines, 98.3% branches; mutants 96.7% and 90.0%, three survivors argued equivalent (`doc/verification.rst` 3.1) | `signoff`, run r9 |
+| Coverage, mutants | 90% lines and branches; 85% and 70% | 99.3% lines, 98.3% branches; mutants 96.7% and 90.0%; the three survivors change no port within the specified clocks and resets, shown by simulation and argument, not proof (`doc/verification.rst`, Section 3.1) | `signoff`, run r9 |
 | Cell count (synthesis, no ABC buffers) | about 31,000 | 36,093 at REORDER_DEPTH 12 (40,971 at 16, 50,262 at 24) | `make synth`, runs p10 and r8; depths 16 and 24 with the parameter changed (`doc/model.rst`, Section 2.3) |
 | Setup, core_clk 9.434 ns, slow, 5% OCV | WNS >= 0 | +0.241 ns (head select to blend stage 1); shift mode +1.157 ns | `signoff`, run r9 |
 | Hold, every mode and corner | >= 0 | +0.050 ns worst (fast) | `signoff`, run r9 |
@@ -71,7 +72,7 @@ value and the run that produced it.
 | DRC (kit deck) | 0 | 0 | `signoff`, run r9 |
 | LVS | clean | pass | `signoff`, run r9 |
 | Max transition | 1.2 ns base | 0 pins over at every corner; worst slow 0.519 ns at an SRAM address input (limit 0.5952) (run r8: 47 pins over) | `signoff`, run r9 |
-| Clock slew | 150 ps (typical) | 84 ps | `signoff`, run r9 |
+| Clock slew | 150 ps (typical) | 84 ps | `signoff` clocks, run r9 (`runs/signoff_r9.txt`, figures) |
 | Static IR drop | <= 3% a rail | 0.05% | `signoff`, run r9 |
 | Power, workload | reported | 59.76 mW (typical) | `signoff`, run r9 |
 | Hold buffers | < 6% of cell area (base) | 1.61% | own check, run r9 |
@@ -87,10 +88,22 @@ value and the run that produced it.
   landings occur in every run (`doc/verification.rst`, Section 4.2).
 - bist_fail = 1 is never reached, since no fault can be placed in a macro
   from the ports (`doc/verification.rst`, Section 3).
-- A table read dropped by a fabric reset answers the next access after the
-  release when the core_clk period is 16 ns or more with fabric_clk at
-  13.333 ns (`doc/verification.rst`, Section 3.1). The requirements give the
-  core clock only at 106 MHz, where this cannot happen.
+- A table read dropped by a fabric reset can answer the next access after
+  the release when the core_clk period is above 10.67 ns with fabric_clk at
+  13.333 ns. The read sweep of the crossing test passed at periods of 11 to
+  15 ns and failed at 16 ns (`doc/verification.rst`, Section 3.1). The
+  requirements give the core clock only at 106 MHz (9.434 ns), where this
+  cannot happen.
+- Row 0 of a frame that follows another frame runs at 2.327 subpixels a
+  cycle in the model when counted from the previous row's last group, as
+  the interface specification counts it, because the next frame's src_sof
+  beat is held until the current panel frame has issued its last group.
+  Every other row meets 3.0 with 22% margin, and the bench's workload,
+  one frame, does not see that row (`doc/model.rst`, Section 4.4). At
+  106 MHz and 60 Hz a frame lasts 750 line periods of 2,356 cycles for 720
+  rows, so the wait of about 960 cycles falls in the vertical blank. The
+  specification's rule should count rows 1 to 719, or count row 0 from the
+  start of the panel frame.
 - Synthesis infers no clock gates. The 151 gates are instantiated in the RTL,
   and 1,709 enable flops are fed back through multiplexers (`doc/plan.rst`,
   Section 2.1). A trial with Yosys inference (run cg1, `runs/clock_gate_cg1.rst`)
@@ -120,10 +133,10 @@ value and the run that produced it.
   the relative form.
 - The model and the depth study were committed after the first full RTL
   (`doc/model.rst`, Section 2.3).
-- CI misses its aim of 20 minutes: the flow through placement alone took
-  22 minutes at eight threads here (run ciF8), most of it the repair in
-  detailed placement, which gains little from threads (12.5 minutes at
-  eight, 16 at four on a loaded machine).
+- CI misses its aim of 20 minutes. The flow through placement with its
+  checks took 22.4 minutes at eight threads here (run ciF8), most of it
+  the repair in detailed placement, which gains little from threads (12.9
+  minutes at eight, 16.3 at four on a loaded machine, `runs/ci_times.rst`).
 
 ## Tools
 
@@ -136,7 +149,7 @@ Debian package `rumur`.
 ## Use
 
     make test          # the CI checks: route-count test, signoff lock, design, bench, coverage, mutants;
-                       # flow through placement
+                       # flow through placement with its checks, signoff --early on the placed database
     make synth         # ORFS synthesis, cell count
     make place         # floorplan, macros, pins, scan, grid, placement
     make finish        # clock trees, global and detailed route, repair on extracted parasitics, fill, GDS
@@ -154,17 +167,14 @@ Debian package `rumur`.
 `build/` holds every result and is never committed. Each stage's content
 stamp names its inputs relative to the build folder and the checkout, so a
 build folder copied to another checkout reruns only the stages whose inputs
-changed. The test command that CI runs is `make test`. CI took 24 minutes
-(1,445 s) on the landing of commit dd693ac, with the mutants at ten threads
-(`RTL_CORES`) beside the flow through placement at four, against an aim of
-20. The bench now compiles in 77 s in place of 264 s (one process for each
-run), and the RTL groups with mutants took 5 minutes at six threads (run
-ciT6 at commit 188a242). The flow through placement with its checks and the
-early run then sets CI's time: 22 minutes at eight threads (run ciF8 at
-commit 188a242), most of it the repair in detailed placement (12 minutes),
-so CI now gives the flow eight threads and the RTL groups six. The placed
-database is the same file at four and eight threads, and the same as run
-r9's.
+changed. The test command that CI runs is `make test`. The landing CI took
+1,445 s on commit dd693ac (mutants at ten threads beside the flow at four)
+and 1,710 s on commit 4d6b05c (flow at eight threads, mutants at six),
+against an aim of 20 minutes. On this machine the RTL groups with mutants
+take 5 minutes at six threads and the flow through placement with its
+checks and the early run 22.4 minutes at eight, most of it the repair in
+detailed placement (12.9 minutes). The placed database is the same file at
+four and eight threads, and the same as run r9's (`runs/ci_times.rst`).
 
 ## Documents
 
