@@ -75,6 +75,7 @@ utilization is standard cells and macros over the core.
    g1     r9 clock-tree database  global route   -0.147      -0.938     +0.049     0         not run    n/a  same file as r9's      grt_g1.rst
    ciF    188a242, four threads   placed         -0.299      -6.227     -0.028     32.4% *   not run    n/a  same file as r9's      ci_times.rst
    ciF8   188a242, eight threads  placed         -0.299      -6.227     -0.028     32.4% *   not run    n/a  same file as r9's      ci_times.rst
+   r10    4d6b05c, empty folder   ECO3           +0.222 x    0.000 x    +0.050 x   0         0          0    same files as r9's     full_r10.rst
    x1     r9 final database       production     +0.241 x    0.000 x    +0.030 x   0         5 after 1  57   n/a                    production_x1.rst
    x2     r9 final, buffers mid   production     +0.241 x    0.000 x    +0.030 x   0         stopped    n/a  n/a                    production_x1.rst
    x3     r9 final, full route    ECO, sign-off  +0.076 s    0.000 s    -0.015 s   0         3 / 0      0    1.250 / 48.4%          production_x3.rst
@@ -92,7 +93,7 @@ gives the router's markers and the kit deck's markers.
 From run e5a on, a figure marked e is the ECO stage's own timing on
 sign-off's parasitics after its repair (for e5a, where its setup repair
 stopped), x the same before its repair, and b the global-route figure before
-the stage's repair. For run e10, x is the ECO round's own timing on its
+the stage's repair. For runs e10 and r10, x is the ECO round's own timing on its
 extraction after its reroute. For run r5 the DRC column gives the
 router's markers after its first route and in its first antenna pass when
 it was stopped, and Ant the nets of that pass. For runs e6 and e7 the Ant column gives the nets that the

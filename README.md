@@ -30,13 +30,13 @@ by their content stamps, every stage up to the third ECO round is run r8's,
 and run r9 ran the new slew stage, fill, the final views, GDS and sign-off.
 The slew stage took run r8's 47 slow-corner slew pins to none.
 
-The base flow at this commit differs from run r9's in one stage script:
-the global-route stage now reads its overflow from the router's final
-congestion table (`doc/plan.rst`, Section 5). Run g1 reran that stage at
-commit d148c7d on run r9's clock-tree database, in a copy of run r9's
-build folder, and wrote a database identical to run r9's (same SHA-256),
-so every later stage's content stamp still matches and no later stage
-reruns (`runs/grt_g1.rst`).
+Run r10 is `make signoff` of commit 4d6b05c at twelve threads in a fresh
+clone with an empty build folder. Up to the third ECO round every database,
+netlist, SPEF file and content stamp it wrote is the same file as run r9's
+(`scripts/compare_builds.sh`, `runs/full_r10.rst`), which shows that the
+committed files rebuild the signed-off base revision stage by stage. Its
+slew stage, GDS, sign-off and production half had not ended when this was
+written.
 
 The production revision is an ECO on run r9's database
 (`eco/production.tcl`, `signoff/pxm_production.toml`, `doc/plan.rst`,
