@@ -34,13 +34,16 @@ all: place
 # A stage reruns only when the content of one of its inputs has changed: each
 # stamp is rewritten only when the checksums of its inputs differ. Paths in a
 # stamp are relative to the build folder (BUILD/) or the checkout, so that a
-# checkout or build folder elsewhere finds its stamps unchanged.
+# checkout or build folder elsewhere finds its stamps unchanged. The base
+# sign-off and the production ECO check the stamps at the same time, so each
+# make writes its own temporary file.
 define stamp
 $(STAMPS)/$(1).sum: $(2) FORCE
 	@mkdir -p $(STAMPS)
 	@sums=$$$$(sha256sum $(2) 2>/dev/null) || { echo "missing input of $(1)"; exit 1; }; \
-	printf '%s\n' "$$$$sums" | sed -e 's|  $(BUILD_DIR)/|  BUILD/|' -e 's|  $(CURDIR)/|  |' > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	new=$$@.new.$$$$$$$$; \
+	printf '%s\n' "$$$$sums" | sed -e 's|  $(BUILD_DIR)/|  BUILD/|' -e 's|  $(CURDIR)/|  |' > $$$$new; \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 $(eval $(call stamp,synth,$(RTL_FILES) flow/config.mk flow/pxm_func.sdc))
