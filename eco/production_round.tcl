@@ -198,16 +198,47 @@ proc mouth_windows {block depth margin} {
     return $windows
 }
 
+# Unchanged cells are locked as in legalize_changed. The placement check
+# runs once the keep-outs are gone, since it counts the locked cells under
+# them as overlaps (DPL-0033).
 set keepouts {}
 foreach window [mouth_windows $block $mouth_depth $mouth_margin] {
     lassign $window x0 y0 x1 y1
     puts [format "mouth keep-out (%.2f %.2f) (%.2f %.2f)" $x0 $y0 $x1 $y1]
     lappend keepouts [odb::dbBlockage_create $block [um $x0] [um $y0] [um $x1] [um $y1]]
 }
-puts "resized cells moved: [legalize_changed $block $cell_before]"
+set locked {}
+set released {}
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set status [$inst getPlacementStatus]
+    set kept [expr {[dict exists $cell_before $name] && [dict get $cell_before $name] eq [cell_signature $inst]}]
+    if {!$kept && [dict exists $cell_before $name]} { lappend changed $inst [$inst getLocation] }
+    if {$status eq "FIRM" && !$kept} {
+        $inst setPlacementStatus PLACED
+        lappend released $inst
+    } elseif {$status eq "PLACED" && $kept} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
 foreach keepout $keepouts {
     odb::dbBlockage_destroy $keepout
 }
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+foreach inst $released {
+    $inst setPlacementStatus FIRM
+}
+check_placement -verbose
+set moved 0
+foreach {inst location} $changed {
+    if {[$inst getLocation] ne $location} { incr moved }
+}
+puts "resized cells moved: $moved"
 
 # Changed cells left in a mouth, which the legalizer should have moved out
 set inside 0
