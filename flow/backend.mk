@@ -22,14 +22,15 @@ $(eval $(call stamp,eco2,$(RESULTS)/5_3_eco.odb flow/eco_round2.tcl flow/extract
 $(eval $(call stamp,eco3,$(RESULTS)/5_4_eco.odb flow/eco_round3.tcl flow/extract.tcl $(REPORT_TCL) $(FLOW_COMMON)))
 $(eval $(call stamp,eco4,$(RESULTS)/5_5_eco.odb flow/eco_slew.tcl flow/slew_round.tcl flow/slew_repair.tcl flow/extract_db.tcl $(REPORT_TCL) $(FLOW_COMMON)))
 $(eval $(call stamp,eco5,$(RESULTS)/5_6_eco.odb flow/eco_gates.tcl flow/slew_repair.tcl flow/extract_db.tcl $(REPORT_TCL) $(FLOW_COMMON)))
-$(eval $(call stamp,final,$(RESULTS)/5_7_eco.odb flow/finish.tcl $(REPORT_TCL) $(FLOW_COMMON)))
+$(eval $(call stamp,eco6,$(RESULTS)/5_7_eco.odb flow/eco_hold.tcl flow/slew_repair.tcl flow/extract_db.tcl $(REPORT_TCL) $(FLOW_COMMON)))
+$(eval $(call stamp,final,$(RESULTS)/5_8_eco.odb flow/finish.tcl $(REPORT_TCL) $(FLOW_COMMON)))
 
 # ============================================================================
 # Clock trees and routing
 # ============================================================================
 cts:   $(RESULTS)/4_cts.odb
 route: $(RESULTS)/5_2_route.odb
-eco:   $(RESULTS)/5_7_eco.odb
+eco:   $(RESULTS)/5_8_eco.odb
 
 $(eval $(call stage,4_cts.odb,flow/cts.tcl,cts))
 $(eval $(call stage,5_1_grt.odb,flow/global_route.tcl,grt))
@@ -39,6 +40,7 @@ $(eval $(call stage,5_4_eco.odb,flow/eco_round2.tcl,eco2))
 $(eval $(call stage,5_5_eco.odb,flow/eco_round3.tcl,eco3))
 $(eval $(call stage,5_6_eco.odb,flow/eco_slew.tcl,eco4))
 $(eval $(call stage,5_7_eco.odb,flow/eco_gates.tcl,eco5))
+$(eval $(call stage,5_8_eco.odb,flow/eco_hold.tcl,eco6))
 
 # ============================================================================
 # Final database, reports and picture

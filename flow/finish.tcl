@@ -7,7 +7,7 @@ source $flow_dir/timing_report.tcl
 source $flow_dir/clock_report.tcl
 
 set ::clock_tree_built 1
-load_stage 5_7_eco.odb
+load_stage 5_8_eco.odb
 
 # ============================================================================
 # Fill
