@@ -45,11 +45,12 @@ figure = "cells_moved_pct"
 value  = "cells_moved * 100.0 / (placed_cells - cells_added + cells_removed)"
 max    = 2.0
 
-# Added area stays under 3% of the base revision's cell area, 1,231,625.6 um2
-# in sign-off of run r9.
+# Added area stays under 3% of the base revision's cell area, 1,264,718.448
+# um2 in the final database of run r11 (the standard cells without fill, as
+# sign-off's cell_area_um2 counts them).
 [[goal]]
 figure = "cell_area_added_pct"
-value  = "(cell_area_um2 - 1231625.6) * 100.0 / 1231625.6"
+value  = "(cell_area_um2 - 1264718.448) * 100.0 / 1264718.448"
 max    = 3.0
 
 # ============================================================================
