@@ -92,12 +92,16 @@ utilization is standard cells and macros over the core.
    k3     k2, gate buffers        global route   -0.726 b    -65.75 b   -0.219 b   0         not run    n/a  1.212 / 50.0%          cts_k.rst
    k4     k3, gate drivers        clock trees    stopped     n/a        n/a        n/a       not run    n/a  n/a                    cts_k.rst
    g2     k1 placed, k2 tree, q3  global route   +0.003      0.000      -0.017     0         not run    0    1.253 / 50.4%          grt_g2.rst
+   k6     r11 placed, gate moves  global route   +0.011      0.000      +0.038     0         not run    0    1.240 / 50.3%          cts_k.rst
    r11    empty folder, 36,093    clock trees    -0.006      -0.008     +0.050     n/a       not run    n/a  1.213 / 50.0%          full_r11.rst
    r11    r11 tree database       global route   +0.003      0.000      -0.017     0         not run    0    1.253 / 50.4%          full_r11.rst
    r11    r11 route database      detail route   -0.139 x    -0.139 x   -0.046 x   0         0          1    1.254 / 50.4%          full_r11.rst
    r11    r11 route database      ECO round 1    -0.320 x    -1.208 x   +0.033 x   0         0          n/a  1.256 / 50.5%          full_r11.rst
    r11    r11 ECO 1 database      ECO round 2    +0.021 x    0.000 x    +0.050 x   0         0          n/a  1.256 / 50.5%          full_r11.rst
    r11    r11 ECO 2 database      ECO round 3    +0.206 x    0.000 x    +0.050 x   0         0          n/a  1.256 / 50.5%          full_r11.rst
+   r11    r11 ECO 3 database      slew stage     +0.206 x    0.000 x    +0.047 x   0         0          n/a  1.257 / 50.5%          full_r11.rst
+   r11    r11 slew database       gate drivers   +0.198 x    0.000 x    -0.044 x   0         0          n/a  1.264 / 50.6%          full_r11.rst
+   r11    r11 gate database       hold stage     +0.196 x    0.000 x    +0.050 x   0         0          n/a  1.265 / 50.6%          full_r11.rst
    =====  ======================  =============  ==========  =========  =========  ========  =========  ===  =====================  ==========================
 
 The DRC column of the detailed route gives the router's markers after its

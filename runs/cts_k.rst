@@ -118,6 +118,55 @@ the tree builder ran. The builder then added 540 delay buffers in place of
 the run was stopped there. A driver beside each gate that the tree builder
 accepts as part of the gated tree is the next item.
 
+3.1 Run k6: clock gates at their registers
+------------------------------------------
+
+Run r11 showed the cost of the weak gate drive after routing: 24 gate
+outputs read 0.80 to 1.36 ns at the slow corner after its slew stage, and
+the buffers that stage 5_7 then put beside those gates delayed their
+branches enough that hold repair added 395 hold cells (``runs/full_r11.rst``).
+Run k6 moves each clock gate to the centre of its registers' clock pins
+before the tree is built and legalizes the gates alone (flow/cts.tcl of
+commit d2e0b4a, on a branch that joins the flow after run r11). The tree
+builder still roots the gated tree there, so the gate now drives a short
+wire, and the wire from the tree to the gate's clock pin is driven by a tree
+buffer. The stage log reads::
+
+    clock gates moved to their registers: 151, mean 294 um, longest 623 um
+
+Run k6 ran the clock stage and the whole global-route stage, repair
+included, at three threads on run r11's placed database, with the same
+flow otherwise. Run r11's figures are of the same placed database at the
+same commit of every other stage.
+
+.. table:: Runs r11 and k6, same placed database
+
+   ===============================================  ===================  ===================
+   Figure                                           r11                  k6
+   ===============================================  ===================  ===================
+   register skew after the tree, slow / fast (ns)   0.422 / 0.268        0.394 / 0.200
+   mean register insertion after the tree (ns)      4.307                4.086
+   hold cells after the tree (% of cell area)       0.41                 0.14
+   setup at global route before repair (ns)         -0.729 (240)         -0.848 (267)
+   hold before repair, slow / fast (ns)             -0.196 / -0.105      +0.125 / -0.019
+   hold endpoints before repair, slow / fast        84 / 102             0 / 1
+   setup after the stage's repair (ns)              +0.003               +0.011
+   hold after the repair, slow / fast (ns)          +0.177 / -0.017      +0.211 / +0.038
+   slew pins after the repair                       25                   36
+   register skew after the stage, slow / fast (ns)  0.647 / 0.317        0.441 / 0.226
+   macro lead after the stage, slow (ns)            0.57 (0.39 to 0.69)  0.59 (0.44 to 0.74)
+   hold cells after the stage (% of cell area)      1.41                 0.35
+   standard-cell area after the stage (mm2)         1.2528               1.2396
+   overflowed gcells                                0                    0
+   ===============================================  ===================  ===================
+
+With the gates at their registers the register skew meets the 0.5 ns aim
+at global route, and most of run r11's hold repair is not needed. The
+setup misses before repair rise a little, since the enable nets to the gates
+are longer, and the repair closes them. Detailed routing, the ECO rounds and
+sign-off have not run on this tree, so the skew on sign-off extraction and
+the gate output slews after routing are not yet known.
+
 4 Not run or not checked
 ========================
 

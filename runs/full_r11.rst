@@ -12,10 +12,14 @@ empty build folder. It was started as ``make place`` at commit 2cb45b2,
 continued as ``make signoff`` at commit 5720635, whose changes after
 2cb45b2 touch the global-route stage and the records only, so no stage
 through placement changed its inputs, and continued again at commit
-1e421c0 from the second ECO round (Section 3). It carries the planned register
-trunk (runs k0 to k4), the slew repair before routing and the SRAM input
-diodes (runs q1 to q3) and the bound on hold repair at global route (run
-g2).
+1e421c0 from the second ECO round (Section 3). After the slew stage it was
+stopped and continued at commits bd043cd to de6f895, which add the
+clock-gate driver and hold stages and change the production ECO
+(Section 4). Every stage ran once from its content stamp, except the
+second ECO round, which ran again, and fill and the production ECO, each
+stopped once (Section 4). It carries the planned register trunk
+(runs k0 to k4), the slew repair before routing and the SRAM input diodes
+(runs q1 to q3) and the bound on hold repair at global route (run g2).
 
 1 Stages
 ========
@@ -42,7 +46,10 @@ from 21:10 to 21:24.
    ECO round 2          stopped  RSZ-0074, see Section 3
    ECO round 2, again   16       +0.021 ns setup, +0.050 ns hold, 17 slew pins
    ECO round 3          11       +0.206 ns setup, +0.050 ns hold, 17 slew pins
-   slew stage           running
+   slew stage           45       2 slew pins left, both on a clock-gate output
+   gate drivers         10       24 gate drivers, 395 hold cells, 838 nets
+   hold stage           7        40 hold cells, 80 nets, +0.050 ns hold
+   fill and GDS         3        1.2647 mm2 of standard cells, 50.6%
    ===================  =======  ==============================================
 
 The clock-tree database is the same file as run g2's. At global route the
@@ -105,8 +112,59 @@ cells, swapped pins on 8 and rerouted 32 nets, and ended at +0.206 ns
 setup, +0.050 ns hold, 17 slew pins and 1.2564 mm2 of standard cells
 (50.5%).
 
-4 Not yet run
+4 Slew stage and the stages after it
+====================================
+
+The slew stage met 17 pins over their limits and 71 over the repair
+bounds on its first extraction, strengthened 43 nets and rerouted 84 in
+round 1 (about 30 minutes, most of it in single-threaded router iterations
+at the east mouth of ring pair A, as in the first ECO round). Rounds 2 and
+3 each found the same two pins and changed nothing, since both lie on a
+clock net, which the rounds leave to the tree::
+
+   clkbuf_0_u_queue.slot[4].word[7].u_word_gate.gated_clock/A    1.20    1.36   -0.16 (VIOLATED)
+   u_queue.slot[4].word[7].u_word_gate.u_cell/GCLK    1.20    1.33   -0.13 (VIOLATED)
+
+The stage took 45 minutes against the aim of 20, about 8 of them in the two
+rounds that routed no net. The gate is an sg13g2_slgcp_1, the kit's only
+clock-gate size, and drives the wire to the root of its gated tree, which
+the tree builder put at the middle of the gate's registers. On the same
+extraction 24 gate outputs read 0.80 to 1.36 ns, all over the production
+limit of 0.8 ns, which the production ECO may not repair, since it keeps
+the clock tree. The run was stopped there and continued at commit bd043cd
+with a stage that puts an sg13g2_buf_8 beside each gate output over
+0.704 ns (flow/eco_gates.tcl). Its hold repair on placement estimates then
+added 395 hold cells, mostly on scan-data inputs of the reorder-queue words
+behind the 24 gates, and it rerouted 838 nets with no marker left. On the
+extraction of the result hold read -0.038 ns at the slow corner and
+-0.044 ns at the fast one on six endpoints, so a last stage repairs hold on
+the extraction (flow/eco_hold.tcl, commit be7e726): 40 hold cells and 80
+rerouted nets, with no marker left.
+
+.. table:: Final database of run r11, flow extraction
+
+   ==========================  ===============
+   Figure                      Run r11
+   ==========================  ===============
+   setup WNS, slow (ns)        +0.196
+   hold WNS, slow / fast (ns)  +0.069 / +0.050
+   pins over their limits      0
+   standard cells (mm2)        1.2647
+   hold cells, of cell area    2.05%
+   utilization                 50.6%
+   ==========================  ===============
+
+A change of the flow files that the running make had read would have been
+unsafe, so each continuation started make again. The first start of the
+base sign-off beside the production ECO stopped at once, because both
+makes rewrote the same temporary stamp file (commit 3527449 gives each make
+its own). The production ECO's first attempt stopped with DPL-0033, since
+the placement check counted locked cells under the new mouth keep-outs as
+overlaps (commit 595b97d checks after they are removed).
+
+5 Not yet run
 =============
 
-When this record was written the slew stage was running, and fill, GDS, both sign-offs, the own checks and the
-production revision had not run. They follow in the same build folder.
+When this record was written, the base sign-off and the production ECO
+were running beside each other, and the production sign-off and the
+hand-off folders had not run. They follow in the same build folder.
