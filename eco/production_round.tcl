@@ -201,8 +201,9 @@ proc mouth_windows {block depth margin} {
 # Unchanged cells are locked as in legalize_changed. The placement check
 # runs once the keep-outs are gone, since it counts the locked cells under
 # them as overlaps (DPL-0033).
+set windows [mouth_windows $block $mouth_depth $mouth_margin]
 set keepouts {}
-foreach window [mouth_windows $block $mouth_depth $mouth_margin] {
+foreach window $windows {
     lassign $window x0 y0 x1 y1
     puts [format "mouth keep-out (%.2f %.2f) (%.2f %.2f)" $x0 $y0 $x1 $y1]
     lappend keepouts [odb::dbBlockage_create $block [um $x0] [um $y0] [um $x1] [um $y1]]
@@ -246,7 +247,7 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $cell_before $name] && [dict get $cell_before $name] eq [cell_signature $inst]} continue
     set box [$inst getBBox]
-    foreach window [mouth_windows $block $mouth_depth $mouth_margin] {
+    foreach window $windows {
         lassign $window x0 y0 x1 y1
         if {[dbu [$box xMax]] > $x0 && [dbu [$box xMin]] < $x1 && [dbu [$box yMax]] > $y0 && [dbu [$box yMin]] < $y1} {
             incr inside
