@@ -167,7 +167,7 @@ repair_timing -hold  -hold_margin  0.05 -verbose
 # mouth, 100 um into the spine and 40 um beyond the channel at both ends.
 set mouth_depth  100.0
 set mouth_margin 40.0
-proc mouth_windows {block depth margin} {
+proc mouth_windows {block depth margin {reach 0.0}} {
     set core [$block getCoreArea]
     set middle [expr {([dbu [$core xMin]] + [dbu [$core xMax]]) / 2.0}]
     set columns [dict create west {} east {}]
@@ -185,11 +185,11 @@ proc mouth_windows {block depth margin} {
             set y0 [expr {[lindex $lower 1] - $margin}]
             set y1 [expr {[lindex $upper 0] + $margin}]
             if {$column eq "west"} {
-                set x0 [lindex $lower 3]
-                set x1 [expr {$x0 + $depth}]
+                set x0 [expr {[lindex $lower 3] - $reach}]
+                set x1 [expr {[lindex $lower 3] + $depth}]
             } else {
-                set x1 [lindex $lower 2]
-                set x0 [expr {$x1 - $depth}]
+                set x0 [expr {[lindex $lower 2] - $depth}]
+                set x1 [expr {[lindex $lower 2] + $reach}]
             }
             lappend windows [list $x0 $y0 $x1 $y1]
         }
@@ -286,6 +286,58 @@ if {[info exists ::env(PXM_MARKERS)] && [file exists $::env(PXM_MARKERS)]} {
         puts "net of a router marker unrouted: $name"
     }
 }
+# ============================================================================
+# Channel mouths routed afresh
+# ============================================================================
+# Routed around the kept wires, the changed nets that leave a pin channel
+# did not converge at the mouths: in run r11's first production attempt
+# 1,430 of 1,527 markers after five iterations lay within 60 um of three
+# mouths, mostly in the channels' first rows, and the full route of run x6
+# converged. Every signal net with a pin in a channel or within its mouth
+# window therefore loses its wires too, so that the router meets no kept
+# wire there. Clock nets keep theirs.
+proc window_nets {block windows} {
+    set names {}
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        set near 0
+        foreach window $windows {
+            lassign $window x0 y0 x1 y1
+            if {[dbu [$box xMax]] >= $x0 && [dbu [$box xMin]] <= $x1 && [dbu [$box yMax]] >= $y0 && [dbu [$box yMin]] <= $y1} {
+                set near 1
+                break
+            }
+        }
+        if {!$near} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ni {SIGNAL RESET SCAN TIEOFF ANALOG}} continue
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} continue
+            set x [dbu $x]
+            set y [dbu $y]
+            foreach window $windows {
+                lassign $window x0 y0 x1 y1
+                if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+                    lappend names [$net getName]
+                    break
+                }
+            }
+        }
+    }
+    return [lsort -unique $names]
+}
+
+set macro_width [dbu [[[ord::get_db] findMaster $sram] getWidth]]
+set freed 0
+foreach name [window_nets $block [mouth_windows $block $mouth_depth $mouth_margin $macro_width]] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr freed
+    }
+}
+puts "nets in the channel mouths unrouted: $freed"
 reroute_changed $block $net_before ${prefix}_drc.rpt ${prefix}_maze.log ${prefix}_antennas.txt
 
 # Markers that the route left
