@@ -329,8 +329,30 @@ proc window_nets {block windows} {
 }
 
 set macro_width [dbu [[[ord::get_db] findMaster $sram] getWidth]]
+set window_names [window_nets $block [mouth_windows $block $mouth_depth $mouth_margin $macro_width]]
+
+# Changed nets are routed globally again. The window nets keep the guides
+# of the session's first global route and lose their wires only after it:
+# freed before it, their 8,191 nets went back to the global router as well,
+# which was still maze-routing them after 30 minutes in run r11.
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {[dict exists $net_before $name] && [dict get $net_before $name] eq [net_signature $net]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr rerouted
+}
+puts "nets to reroute: $rerouted"
+stamp_time "global route"
+global_route -end_incremental -congestion_iterations 10
+grt::set_congestion_iterations 50
+
 set freed 0
-foreach name [window_nets $block [mouth_windows $block $mouth_depth $mouth_margin $macro_width]] {
+foreach name $window_names {
     set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
@@ -338,7 +360,28 @@ foreach name [window_nets $block [mouth_windows $block $mouth_depth $mouth_margi
     }
 }
 puts "nets in the channel mouths unrouted: $freed"
-reroute_changed $block $net_before ${prefix}_drc.rpt ${prefix}_maze.log ${prefix}_antennas.txt
+
+set route_args [list \
+    -output_drc           ${prefix}_drc.rpt \
+    -output_maze          ${prefix}_maze.log \
+    -drc_report_iter_step 5 \
+    -droute_end_iter      20 \
+    -verbose              1]
+stamp_time "detailed route"
+detailed_route {*}$route_args
+
+set antenna_passes 0
+while {[check_antennas] > 0 && $antenna_passes < 3} {
+    incr antenna_passes
+    stamp_time "antenna pass $antenna_passes"
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+    detailed_route {*}$route_args
+}
+check_antennas -report_file ${prefix}_antennas.txt
+global_connect
+if {![design_is_routed]} {
+    error "nets left unrouted after the repair"
+}
 
 # Markers that the route left
 set passes 0
