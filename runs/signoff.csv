@@ -1,19 +1,20 @@
 name,figure,value
 pxm,bench_cycles,115966
 pxm,bench_sustained_rate,3.6641
-pxm,cell_area_um2,1.23163e+06
-pxm,core_area_um2,9.13142e+06
-pxm,die_area_um2,9.45015e+06
+pxm,cell_area_um2,1.26472e+06
+pxm,core_area_um2,8.76392e+06
+pxm,die_area_um2,9.0774e+06
+pxm,die_aspect,1.5
 pxm,excepted_endpoints,1482
 pxm,exceptions,22
-pxm,hold_slack_ns,0.049755
-pxm,max_delays_ns,36.8239
+pxm,hold_slack_ns,0.050081
+pxm,max_delays_ns,36.6291
 pxm,period_ns,9.434
-pxm,power_mw,59.7624
-pxm,setup_slack_ns,0.24137
+pxm,power_mw,59.029
+pxm,setup_slack_ns,0.196172
 pxm,synth_cells,43457
 pxm,timed_endpoints,43802
-pxm,wire_length_um,6.19667e+06
+pxm,wire_length_um,6.16866e+06
 pxm_production,bench_cycles,115966
 pxm_production,bench_sustained_rate,3.6641
 pxm_production,cell_area_added_pct,1.57895
