@@ -162,9 +162,58 @@ its own). The production ECO's first attempt stopped with DPL-0033, since
 the placement check counted locked cells under the new mouth keep-outs as
 overlaps (commit 595b97d checks after they are removed).
 
-5 Not yet run
+5 Base sign-off
+===============
+
+The first base sign-off beside the production ECO failed 'rebuilt' and
+'ir': signoff/power.toml still held the first outline's feed points, one
+of them above the new die and one on no VSS strap, while the flow had
+generated the new outline's file. Commit 867642a commits the generated
+file, and ``make signoff-base NUM_CORES=4 SIGNOFF_FLAGS=--record`` then
+gave SIGNOFF PASS with 30 checks passed in 60 minutes at three threads,
+with the own checks passing beside and after it (``runs/signoff_r11.txt``)::
+
+   PASS  slack        42 of 42 items passed, 2082 s
+   PASS  drc          3 of 3 items passed, 2969 s
+   PASS  lvs          10 of 10 items passed, 3388 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS pxm: 30 passed; not applicable: frozen, levels, faults, record
+
+.. table:: Sign-off of runs r9 and r11, base revision
+
+   ====================================  ==================  ==================
+   Figure                                r9 (first outline)  r11
+   ====================================  ==================  ==================
+   die (um2), height / width             9,450,150, 1.500    9,077,400, 1.500
+   utilization                           48.17%              50.57%
+   setup WNS, slow, func (ns)            +0.241              +0.196
+   setup WNS, slow, shift (ns)           +1.157              +0.821
+   hold WNS, every mode and corner (ns)  +0.050              +0.050
+   register clock skew, slow (ns)        1.435               0.780
+   clock latency, slow (ns)              4.62                4.43
+   clock slew, typical (ps)              84                  103
+   port skew, slow (ns)                  0.454               0.313
+   workload power, typical (mW)          59.76               59.03
+   clock power, typical (mW)             20.8                20.0
+   static IR drop                        0.05%               0.05%
+   hold cells, of cell area              1.61%               2.05%
+   standard cells                        64,112              65,876
+   stricter antenna deck, highest ratio  248.9 (fails)       202.1 (passes)
+   ====================================  ==================  ==================
+
+The register skew on sign-off extraction is 0.780 ns, over the aim of
+0.5 ns; the flow's own clock report of the final database reads the same
+(arrivals 3.961 to 4.741 ns, mean 4.428 ns). It grew from 0.647 ns at
+global route through the routing and ECO stages, and which branches set
+the two ends on the final database was not traced. Run k6
+(``runs/cts_k.rst``) moves the clock gates to their registers and reads
+0.441 ns at global route, but has not been routed. The stricter antenna deck marks 12 gate areas,
+the highest at 202.1, and none inside an SRAM macro: the diodes at the SRAM
+inputs cleared the four gates at 228 to 249 of run r9.
+
+6 Not yet run
 =============
 
-When this record was written, the base sign-off and the production ECO
-were running beside each other, and the production sign-off and the
-hand-off folders had not run. They follow in the same build folder.
+When this record was written the production ECO was running on run r11's
+final database, and the production sign-off and the hand-off folders had
+not run.

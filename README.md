@@ -8,116 +8,110 @@ cut-out, four subpixels a beat. A row table and up to 3,072 run descriptors,
 written over AHB-Lite, describe the mapping. The block is one flat level,
 `pxm`, in IHP SG13G2 at 106 MHz, with twelve 1024x64 single-port SRAMs.
 
-<img src="runs/pxm_routed_r9.png" width="240" alt="routed pxm, run r9: SRAM columns at the west and east edges with 160 um pin channels, logic in the spine and north band">
+<img src="runs/pxm_routed_r11.png" width="240" alt="routed pxm, run r11: SRAM columns at the west and east edges with 160 um pin channels, logic in the spine and north band">
 
 ## Status
 
-The block is **not yet signed off at its targets**. The specification's
-outline goals, a die of at most 9,078,000 um2 whose height is 1.49 to 1.51
-times its width, joined the limits at RTL freeze. The last signed-off
-revisions, base run r9 and production run x6, lie on the first outline of
-2,510 x 3,765 um (9,450,150 um2), which misses the area goal. The outline
-is now 2,460 x 3,690 um (9,077,400 um2, aspect 1.500), derived from the
-routed areas in `doc/plan.rst`, Section 1.1.1, and reviewed with its
-floorplan, grid and clock plan before the runs on it (`doc/design_review.rst`,
-Section 4). The RTL is frozen at commit 2794177 (`doc/plan.rst`, Section 6).
+The **base revision is signed off** on the 2,460 x 3,690 um outline that the
+specification's outline goals ask for: run r11 gave **SIGNOFF PASS** with 30
+checks passed, and the project's own checks pass (`runs/signoff_r11.txt`,
+`runs/full_r11.rst`). The die is 9,077,400 um2 at a height of 1.500 times
+its width, with 50.57% utilization. The **production revision is not yet
+made on this base**: its ECO runs on run r11's final database, and its
+incremental reroute had not converged when this was written. The last
+production revision that passed, run x6, is an ECO on run r9's database on
+the first outline (2,510 x 3,765 um), which misses the area goal. Release
+1.0, one `make signoff` from an empty folder that signs off both revisions
+and writes both hand-off folders, has not been run. The RTL is frozen at
+commit 2794177 (`doc/plan.rst`, Section 6).
 
-Run r11 is the run of record for the new outline: `make signoff
-NUM_CORES=12 SIGNOFF_FLAGS=--record` in a fresh clone with an empty build
-folder, started at commit 2cb45b2 and continued from its content stamps at
-commits 5720635 and 1e421c0, whose changes touch only later stages
-(`runs/full_r11.rst`). It builds the base revision from RTL to GDS, signs it
-off beside the production ECO, then signs off the production revision.
-When this was written it had routed the base revision with no router
-marker in 69 minutes and finished the first ECO round in 62 minutes (run
-r9's took 171 to 210), which met 33 slew pins and rerouted 360 nets
-against run r9's 1,150 and 2,022. The second ECO round stopped with
-RSZ-0074 in the rebuffering move; the later rounds now repair setup without
-it, and run r11 continued from that round. After the third round it reads
-+0.206 ns setup and +0.050 ns hold on the flow's extraction, with 17 slew
-pins left for the slew stage and 50.5% utilization. No figure of the new
-outline below comes from sign-off yet.
-
-Three changes since run r9 go into run r11, each judged at global route:
+Run r11 is `make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record` in a fresh
+clone with an empty build folder. It was stopped and continued from its
+content stamps at commits 5720635, 1e421c0, bd043cd to de6f895 and 867642a,
+each time for a fault that the run had shown (`runs/full_r11.rst`), so it
+is not one run of one commit. Its base revision carries these changes
+since run r9, each judged at global route before the run:
 
 - The register tree is planned before it is balanced: a trunk of its own
   from the clock port to the centre of the clock pins, clock nets between
   buffers on Metal4 and Metal5 with an estimate on those layers, and no
-  repeaters after the tree. The register skew at the slow corner fell from
-  1.301 to 0.422 ns after the tree and from 1.330 to 0.523 ns at global
-  route, and hold cells after the tree from 1.93% to 0.41% of cell area
-  (runs k1 and k2, `runs/cts_k.rst`).
-- Slew is repaired before routing, against the wire capacitance that the
-  extraction gives, and on the nets whose global routes detour. On run r9's
-  tree database, 19 of the 1,150 slew pins that met run r9's first ECO round
-  remain by that measure, and setup at global route went from -0.147 to
-  -0.011 ns (runs q1 to q3, `runs/grt_q.rst`).
-- A diode stands beside each SRAM input driven by logic, 904 in all, for
-  the gates inside the macros that the stricter antenna deck marked in run
-  r9's GDS.
+  repeaters after the tree (runs k1 and k2, `runs/cts_k.rst`).
+- Slew is repaired before routing against the wire capacitance that the
+  extraction gives, and on nets whose global routes detour (runs q1 to q3,
+  `runs/grt_q.rst`). The first ECO round met 33 slew pins and rerouted 360
+  nets, against run r9's 1,150 and 2,022.
+- A diode stands beside each SRAM input driven by logic (904). The
+  stricter antenna deck now reads 202.1 at most, against run r9's 248.9.
+- After the slew stage, a buffer drives each clock-gate output that reads
+  over 0.704 ns (24 gates), since the production ECO may not change the
+  clock tree, and a last stage repairs hold on the extraction.
 
-Together on the new outline (run g2, `runs/grt_g2.rst`) the global-route
-stage ends at +0.003 ns setup, -0.017 ns hold at one endpoint, 25 slew
-pins, no overflow and 50.4% utilization, with a register skew of 0.647 ns.
+The stage times of run r11 at twelve threads were 69 minutes for detailed
+routing, 62 for the first ECO round (aim 30) and 45 for the slew stage
+(aim 20); the ECO rounds spend most of their time in single-threaded
+router iterations at the east mouth of ring pair A, whose spine end holds
+63% cell area. Run k6 moves each clock gate to the centre of its
+registers before the tree is built; on run r11's placed database it
+reads a register skew of 0.441 ns at global route (r11: 0.647 ns) with a
+quarter of the hold cells, and it joins the flow after run r11.
 
 `make signoff` builds the level from RTL through clock trees, global and
 detailed route, three ECO rounds that repair on sign-off's parasitics, a
-slew stage on the extraction, fill and GDS. It then runs the base
-revision's `signoff` and own checks beside the production ECO, and last
-the production revision's `signoff` and own checks. CI stops the flow at
-the stitched database, before the repair in detailed placement.
-
-On the first outline both revisions gave **SIGNOFF PASS**: base run r9
-(30 checks, `runs/signoff_r9.txt`, `runs/slew_r9.rst`) and production run
-x6, an ECO on run r9's database (30 checks, `runs/signoff_x6.txt`,
-`runs/production_x6.rst`; 780 cells added, 897 resized, 390 moved, 0.60% of
-the base cells, 1.58% of cell area added). Its first round routes every
-signal net again, because the incremental route of its 3,125 changed nets
-did not converge at two channel mouths (`runs/production_x1.rst`). Run
-r10, `make signoff` of commit 4d6b05c from an empty folder, rebuilt run
-r9's files stage by stage through the third ECO round
-(`runs/full_r10.rst`) and was not resumed once the outline goals retired
-that database. Their figures stand in the table below where the new
-outline has none yet. Figures of runs r8, r9 and x6 are of the first outline.
+slew stage, the clock-gate drivers and a hold stage on the extraction,
+fill and GDS. It then runs the base revision's `signoff` and own checks
+beside the production ECO, and last the production revision's `signoff`
+and own checks, and writes the hand-off folders when both pass. CI stops
+the flow at the stitched database, before the repair in detailed placement.
 
 The table below gives each target of the requirements against its measured
-value and the run that produced it.
+value and the run that produced it. Figures of runs r9 and x6 are of the
+first outline.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Sustained rate, reference layout | >= 3.0 subpixels/cycle | 3.664 (bench workload, rows 0 to 71 of one frame); row 0 of a following frame 3.673 from its first group that reads line 0, after a frame turnaround of 969 cycles against the specified bound of 976 (bench run turnaround); 3.671 (model, rows 1 to 719), row 0 3.678 | `signoff` bench, run ci12; model: `make model-rate` |
-| Uncontended read to reorder slot | <= 5 cycles | 5, asserted in RTL on every grant | every bench run of `signoff`, run ci12 |
-| Coverage, mutants | 90% lines and branches; 85% and 70% | 99.3% lines, 98.3% branches; mutants 96.7% and 90.0%; the three survivors fail the RTL runs with internal assertions, which sign-off's flattened mutant runs cannot hold (`doc/verification.rst`, Section 3.1) | `signoff`, run ci12; `make internal-checks`, run ci12 |
-| Cell count (synthesis, no ABC buffers) | about 31,000 | 36,093 at REORDER_DEPTH 12 (40,971 at 16, 50,262 at 24) | `make synth`, runs p10 and r8; depths 16 and 24 with the parameter changed (`doc/model.rst`, Section 2.3) |
-| Setup, core_clk 9.434 ns, slow, 5% OCV | WNS >= 0 | first outline: +0.241 ns (head select to blend stage 1), shift mode +1.157 ns; new outline at global route: +0.003 ns | `signoff`, run r9; global-route stage, run g2 |
-| Hold, every mode and corner | >= 0 | first outline: +0.050 ns worst (fast); new outline at global route: -0.017 ns at one endpoint, left to the ECO rounds | `signoff`, run r9; global-route stage, run g2 |
-| Macro clock lead over the registers | about 0.5 ns | new outline: 0.33 to 0.55 ns slow (mean 0.48) after the tree, 0.39 to 0.69 ns (mean 0.57) at global route; first outline: 0.20 to 0.92 ns after the tree (run r8) | clock reports, run g2 |
-| Register clock skew, core_clk | within 0.5 ns slow (aim) | new outline: 0.422 ns after the tree, 0.523 ns at global route before repair (run k2), 0.647 ns after the global-route stage (run g2), so the aim is missed at global route; first outline: 1.435 ns (sign-off, run r9) | clock reports, runs k2 and g2 (`runs/cts_k.rst`); `signoff`, run r9 |
-| Router markers, antennas | 0, 0 | 0 and 0 after each ECO round and the slew stage; the stricter antenna deck marks 8 gates, 4 of them inside SRAM macros at 228.1 to 248.9, over the 220 that may stand, so the own check fails (run r7: 3 gates at 200.2 to 209.0) | `signoff` routing and antenna, run r9; own check antenna-strict on run r9's GDS, run a1 (*Runs a1 and a2*, Section 2) |
-| DRC (kit deck) | 0 | 0 | `signoff`, run r9 |
-| LVS | clean | pass | `signoff`, run r9 |
-| Max transition | 1.2 ns base | 0 pins over at every corner; worst slow 0.519 ns at an SRAM address input (limit 0.5952) (run r8: 47 pins over) | `signoff`, run r9 |
-| Clock slew | 150 ps (typical) | 84 ps | `signoff` clocks, run r9 (`runs/signoff_r9.txt`, figures) |
-| Static IR drop | <= 3% a rail | 0.05% | `signoff`, run r9 |
-| Power, workload | reported | 59.76 mW (typical) | `signoff`, run r9 |
-| Hold buffers | < 6% of cell area (base) | first outline: 1.61%; new outline at global route: 1.41% | own check, run r9; global-route stage, run g2 |
-| Utilization, routed | 50% +/- 1 point | new outline at global route: 50.4% (not yet routed); first outline: 48.17%, outside the band, so the own check fails on run r9's database (run u1) | global-route stage, run g2; own check, runs r9 and u1 (*Runs f1 to f3 and u1*, Section 2) |
-| Scan chains, reset X, TopMetal2 | pass | pass, pass, pass | own checks, run r9 |
-| Outline | die area <= 9,078,000 um2, height / width 1.49 to 1.51 | 2,460 x 3,690 um, 9,077,400 um2, 1.500 (first outline 2,510 x 3,765 um, 9,450,150 um2, misses the area goal) | floorplan check, runs g2 and r11; derived in `doc/plan.rst`, Section 1.1.1 |
-| Production revision | hold 60 ps, slew 0.8 ns, hold cells < 8%, 2% cells moved, 3% area added, setup >= 0 | SIGNOFF PASS: setup +0.210 ns, hold +0.048 ns at 60 ps, no slew pin over its limit, hold cells 1.81%, 0.60% of cells moved, 1.58% of area added; stricter antenna deck at most 202.5; macros and supply grid as in the base revision | `signoff` and own checks, run x6; own checks antenna-strict and frozen-check on run x6's files, runs a2 and f1 (*Runs a1 and a2*, Section 2; *Runs f1 to f3 and u1*, Section 1) |
+| Sustained rate, reference layout | >= 3.0 subpixels/cycle | 3.664 (bench workload, rows 0 to 71 of one frame); row 0 of a following frame 3.673 from its first group that reads line 0, after a frame turnaround of 969 cycles against the specified bound of 976 (bench run turnaround); 3.671 (model, rows 1 to 719), row 0 3.678 | `signoff` bench, run r11; model: `make model-rate` |
+| Uncontended read to reorder slot | <= 5 cycles | 5, asserted in RTL on every grant | every bench run of `signoff`, run r11 |
+| Coverage, mutants | 90% lines and branches; 85% and 70% | 99.3% lines, 98.3% branches; mutants 96.7% and 90.0%; the three survivors fail the RTL runs with internal assertions, which sign-off's flattened mutant runs cannot hold (`doc/verification.rst`, Section 3.1) | `signoff`, run r11; `make internal-checks`, run r11 |
+| Cell count (synthesis, no ABC buffers) | about 31,000 | 36,091 at REORDER_DEPTH 12 (40,971 at 16, 50,262 at 24) | `signoff` size, run r11; depths 16 and 24 with the parameter changed (`doc/model.rst`, Section 2.3) |
+| Setup, core_clk 9.434 ns, slow, 5% OCV | WNS >= 0 | +0.196 ns; shift mode +0.821 ns | `signoff`, run r11 |
+| Hold, every mode and corner | >= 0 | +0.050 ns worst (fast, shift) | `signoff`, run r11 |
+| Macro clock lead over the registers | about 0.5 ns | mean 0.518 ns slow (0.237 to 0.811 ns over the twelve macros), 0.209 ns fast, on the flow extraction of the final database | clock report of the final database, run r11 |
+| Register clock skew, core_clk | within 0.5 ns slow (aim) | 0.780 ns, so the aim is missed; 0.422 ns after the tree, 0.647 ns after global route; run k6 0.441 ns at global route; first outline 1.435 ns | `signoff`, run r11; clock reports, runs r11 and k6 (`runs/cts_k.rst`) |
+| Router markers, antennas | 0, 0 | 0 and 0; the stricter antenna deck marks 12 gate areas, highest ratio 202.1, none over the 220 that may stand and none inside an SRAM (run r9: 248.9) | `signoff` routing and antenna, run r11; own check antenna-strict on run r11's GDS |
+| DRC (kit deck) | 0 | 0 | `signoff`, run r11 |
+| LVS | clean | pass | `signoff`, run r11 |
+| Max transition | 1.2 ns base | 0 pins over at every corner | `signoff` electrical, run r11 |
+| Clock slew | 150 ps (typical) | 103 ps | `signoff` clocks, run r11 |
+| Static IR drop | <= 3% a rail | 0.05% | `signoff`, run r11 |
+| Power, workload | reported | 59.03 mW (typical), 20.0 mW of it in the clock network | `signoff`, run r11 |
+| Hold buffers | < 6% of cell area (base) | 2.05% | own check hold-share, run r11 |
+| Utilization, routed | 50% +/- 1 point | 50.57% | `signoff` and own check utilization, run r11 |
+| Scan chains, reset X, TopMetal2 | pass | pass, pass, pass | own checks, run r11 |
+| Outline | die area <= 9,078,000 um2, height / width 1.49 to 1.51 | 2,460 x 3,690 um, 9,077,400 um2, 1.500 | `signoff` goals, run r11; derived in `doc/plan.rst`, Section 1.1.1 |
+| Production revision | hold 60 ps, slew 0.8 ns, hold cells < 8%, 2% cells moved, 3% area added, setup >= 0 | not made on run r11's base yet. First outline: SIGNOFF PASS, setup +0.210 ns, hold +0.048 ns at 60 ps, hold cells 1.81%, 0.60% of cells moved, 1.58% of area added | run x6 (`runs/production_x6.rst`) |
 
 ## Known limits
 
-- No revision is signed off on the 2,460 x 3,690 um outline yet (Status).
-  The hand-off views made so far are run r9's and run x6's, on the first
-  outline.
-- The register skew aim of 0.5 ns at the slow corner is missed at global
-  route: 0.523 ns before the stage's repair (run k2) and 0.647 ns after it
-  (run g2). The latest registers sit at the ends of the longest branches,
-  and each sg13g2_slgcp_1 clock gate drives up to 400 um to the root of its
-  gated tree (`runs/cts_k.rst`, Section 3).
-- The production ECO's first round still routes every signal net again
-  (`runs/production_x1.rst`); an incremental reroute has not been made.
+- The production revision on the new base is not made (Status). The
+  hand-off folder of run r11's base revision is written by `make handoff`;
+  the production revision's views are still run x6's, on the first outline.
+- The register skew aim of 0.5 ns at the slow corner is missed: 0.780 ns
+  on sign-off extraction (run r11), from 0.422 ns after the tree and
+  0.647 ns after global route. Each sg13g2_slgcp_1 clock gate drove up to
+  400 um to the root of its gated tree; run k6 moves the gates to their
+  registers and reads 0.441 ns at global route, but has not been routed
+  (`runs/cts_k.rst`, Section 3.1).
+- The first ECO round took 62 minutes against an aim of 30 and the slew
+  stage 45 against 20 (run r11). Both spend most of their time in
+  single-threaded router iterations at the east mouth of ring pair A,
+  whose spine end holds 63% cell area against 19% at the east mouth of
+  the table pair.
+- The production ECO's reroute is not yet incremental. Routed around the
+  kept wires, its changed nets did not converge at the channel mouths in
+  runs x1 and x2, nor in run r11's first attempt with keep-outs over the
+  mouths and buffered registers (1,526 markers after six iterations, most of
+  them in the channels' first rows at three mouths). Run x6 routed every
+  signal net again instead (`runs/full_r11.rst`, Section 6).
 - bist_fail = 1 is never reached, since no fault can be placed in a macro
   from the ports (`doc/verification.rst`, Section 3).
 - The three surviving mutants of sign-off's draw, and the fault of review
@@ -147,13 +141,6 @@ value and the run that produced it.
   from higher up the tree, and run cg4 reached -0.080 ns at global route on
   9% fewer cells. Neither has been routed in detail or signed off
   (`runs/clock_gate_cg1.rst`, Section 5).
-- The stricter antenna deck of the tool notes marks four gates inside SRAM
-  macros of run r9's GDS at ratios of 228.1 to 248.9, over the 220 that may
-  stand, so its own check antenna-strict fails there (run a1, *Runs a1 and
-  a2*, Section 2). Neither `signoff` nor the kit's deck marks them. The new
-  base revision has a diode beside each SRAM input driven by logic; whether
-  that clears them is known only from run r11's GDS. On run x6's GDS the
-  highest ratio is 202.5 and the check passes (run a2).
 - The model and the depth study were committed after the first full RTL
   (`doc/model.rst`, Section 2.3).
 - The floorplan and scan check first failed on the new outline (run ciS4)
