@@ -79,18 +79,34 @@ wherever they cross the block's straps of the same net. The block's static
 IR-drop limit of 3% on each rail is analysed with the feed points at those
 crossings. The chip's own drop down to the TopMetal2 straps comes on top of
 the block's, so the two must share the 3%. The block's own static drop was
-0.05% in run r9, which leaves the rest of the 3% to the chip's grid. The analysis
+0.05% in run r11, which leaves the rest of the 3% to the chip's grid. The analysis
 takes the chip's VDD straps at y = 100 um + k x 200 um and its VSS straps
-100 um above them (scripts/power_sources.tcl), which gives about 780 feed
+100 um above them (scripts/power_sources.tcl), which gives 720 feed
 points a net.
 
 4 Clocks and resets
 ===================
 
-core_clk and fabric_clk are asynchronous and enter on the west edge. The
-block's core-clock insertion delay and skew are given in the run records.
-The SRAMs are clocked about 0.5 ns ahead of the register tree inside the
-block, and the chip needs to do nothing for that.
+core_clk and fabric_clk are asynchronous and enter on the west edge. Each
+has its own tree inside the block. The table below gives the mean clock
+arrival at the registers from the port, with the spread of the core-clock
+register arrivals, on sign-off extraction of the base revision (run r11).
+
+.. table:: Clock insertion delay, base revision
+
+   ===============================  ========  ========  ========
+   Figure                           Slow      Typical   Fast
+   ===============================  ========  ========  ========
+   core_clk, mean arrival (ns)      4.428     2.768     1.858
+   core_clk, register skew (ns)     0.780     n/a       0.340
+   fabric_clk, mean arrival (ns)    1.138     0.728     0.498
+   ===============================  ========  ========  ========
+
+The SRAMs are clocked ahead of the register tree inside the block, by
+0.52 ns on average at the slow corner (0.24 to 0.81 ns over the twelve
+macros), and the chip needs to do nothing for that. The fast-corner skew
+and the SRAM lead come from the flow's clock report of the final database,
+which reads the same slow-corner skew as sign-off.
 
 core_rst_n may be asserted and released asynchronously. It must be held low
 for at least 16 core_clk cycles and 8 fabric_clk cycles with both clocks
@@ -114,7 +130,35 @@ Port budgets count from the mean clock arrival at the block's registers.
    ==================  ====================  ====================
 
 Drivers are taken as sg13g2_buf_4 (sg13g2_buf_8 on clocks) and loads as
-20 fF. core_rst_n enters a synchronizer and is asynchronous in functional
+20 fF.
+
+Seen at the block's pins, the ports are timed against the clock edge at
+the clock port, so the insertion delay of Section 4 appears in every
+figure: an input may change after the edge and must then be held for up
+to about 3.3 ns at the slow corner, and an output follows the edge by
+the insertion delay plus the path. The table gives the ranges over each
+group from the base revision's timing views (run r11's hand-off folder).
+The chip either balances its own tree against the block's insertion delay
+or times its paths with these views.
+
+.. table:: Port timing at the block's pins, base revision
+
+   =====================================  ==========  ================  ======================  ===========================
+   Ports                                  Clock       Setup, slow (ns)  Hold, slow / fast (ns)  Output, slow / fast (ns)
+   =====================================  ==========  ================  ======================  ===========================
+   src_valid, src_sof, src_eol, src_data  core_clk    -1.084            3.260 / 1.412           n/a
+   src_ready                              core_clk    n/a               n/a                     5.59 to 6.95 / 2.34 to 2.89
+   pnl_ready                              core_clk    -2.035            3.233 / 1.421           n/a
+   pnl_valid, pnl_sof, pnl_eol, pnl_data  core_clk    n/a               n/a                     4.89 to 6.75 / 2.06 to 2.83
+   AHB-Lite inputs                        fabric_clk  1.560             0.521 / 0.270           n/a
+   AHB-Lite outputs, irq                  fabric_clk  n/a               n/a                     1.54 to 3.30 / 0.67 to 1.35
+   fabric_rst_n                           fabric_clk  0.653             -0.123 / 0.077          n/a
+   =====================================  ==========  ================  ======================  ===========================
+
+Setup and hold are the worst over each group's pins and edges, and outputs
+are given for loads of 1 to 300 fF.
+
+core_rst_n enters a synchronizer and is asynchronous in functional
 mode; its path to the synchronizer is bounded at one period after the mean
 clock arrival, as the other half-period ports are, and its hold is timed in
 scan shift, where it is a clocked input. Every AHB output comes from a register, and src_ready and pnl_valid
