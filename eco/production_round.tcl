@@ -91,6 +91,18 @@ if {!$::env(PXM_REPAIR) || ([llength $over_target] == 0 && $hold_slack >= 0 && $
 
 set net_before  [net_signatures $block]
 set cell_before [cell_signatures $block]
+
+# The global route of the changed nets keeps the base routing stage's layer
+# adjustments. Without them the incremental router took Metal2 at full
+# capacity, and the changed nets at the channel mouths came out as guides
+# that the detailed router could not realize: run r11's first production
+# attempts read 1,526 and 2,148 markers after five iterations, most of them
+# Metal2 shorts in the channels' first rows, while run x6's full route
+# with the adjustments converged.
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.15
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.0
 global_route -start_incremental
 
 # ============================================================================
@@ -167,7 +179,7 @@ repair_timing -hold  -hold_margin  0.05 -verbose
 # mouth, 100 um into the spine and 40 um beyond the channel at both ends.
 set mouth_depth  100.0
 set mouth_margin 40.0
-proc mouth_windows {block depth margin {reach 0.0}} {
+proc mouth_windows {block depth margin} {
     set core [$block getCoreArea]
     set middle [expr {([dbu [$core xMin]] + [dbu [$core xMax]]) / 2.0}]
     set columns [dict create west {} east {}]
@@ -185,11 +197,11 @@ proc mouth_windows {block depth margin {reach 0.0}} {
             set y0 [expr {[lindex $lower 1] - $margin}]
             set y1 [expr {[lindex $upper 0] + $margin}]
             if {$column eq "west"} {
-                set x0 [expr {[lindex $lower 3] - $reach}]
-                set x1 [expr {[lindex $lower 3] + $depth}]
+                set x0 [lindex $lower 3]
+                set x1 [expr {$x0 + $depth}]
             } else {
-                set x0 [expr {[lindex $lower 2] - $depth}]
-                set x1 [expr {[lindex $lower 2] + $reach}]
+                set x1 [lindex $lower 2]
+                set x0 [expr {$x1 - $depth}]
             }
             lappend windows [list $x0 $y0 $x1 $y1]
         }
@@ -286,102 +298,7 @@ if {[info exists ::env(PXM_MARKERS)] && [file exists $::env(PXM_MARKERS)]} {
         puts "net of a router marker unrouted: $name"
     }
 }
-# ============================================================================
-# Channel mouths routed afresh
-# ============================================================================
-# Routed around the kept wires, the changed nets that leave a pin channel
-# did not converge at the mouths: in run r11's first production attempt
-# 1,430 of 1,527 markers after five iterations lay within 60 um of three
-# mouths, mostly in the channels' first rows, and the full route of run x6
-# converged. Every signal net with a pin in a channel or within its mouth
-# window therefore loses its wires too, so that the router meets no kept
-# wire there. Clock nets keep theirs.
-proc window_nets {block windows} {
-    set names {}
-    foreach inst [$block getInsts] {
-        set box [$inst getBBox]
-        set near 0
-        foreach window $windows {
-            lassign $window x0 y0 x1 y1
-            if {[dbu [$box xMax]] >= $x0 && [dbu [$box xMin]] <= $x1 && [dbu [$box yMax]] >= $y0 && [dbu [$box yMin]] <= $y1} {
-                set near 1
-                break
-            }
-        }
-        if {!$near} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ni {SIGNAL RESET SCAN TIEOFF ANALOG}} continue
-            lassign [$iterm getAvgXY] found x y
-            if {!$found} continue
-            set x [dbu $x]
-            set y [dbu $y]
-            foreach window $windows {
-                lassign $window x0 y0 x1 y1
-                if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-                    lappend names [$net getName]
-                    break
-                }
-            }
-        }
-    }
-    return [lsort -unique $names]
-}
-
-set macro_width [dbu [[[ord::get_db] findMaster $sram] getWidth]]
-set window_names [window_nets $block [mouth_windows $block $mouth_depth $mouth_margin $macro_width]]
-
-# Changed nets are routed globally again. The window nets keep the guides
-# of the session's first global route and lose their wires only after it:
-# freed before it, their 8,191 nets went back to the global router as well,
-# which was still maze-routing them after 30 minutes in run r11.
-set rerouted 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    if {[dict exists $net_before $name] && [dict get $net_before $name] eq [net_signature $net]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-    incr rerouted
-}
-puts "nets to reroute: $rerouted"
-stamp_time "global route"
-global_route -end_incremental -congestion_iterations 10
-grt::set_congestion_iterations 50
-
-set freed 0
-foreach name $window_names {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr freed
-    }
-}
-puts "nets in the channel mouths unrouted: $freed"
-
-set route_args [list \
-    -output_drc           ${prefix}_drc.rpt \
-    -output_maze          ${prefix}_maze.log \
-    -drc_report_iter_step 5 \
-    -droute_end_iter      20 \
-    -verbose              1]
-stamp_time "detailed route"
-detailed_route {*}$route_args
-
-set antenna_passes 0
-while {[check_antennas] > 0 && $antenna_passes < 3} {
-    incr antenna_passes
-    stamp_time "antenna pass $antenna_passes"
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
-    detailed_route {*}$route_args
-}
-check_antennas -report_file ${prefix}_antennas.txt
-global_connect
-if {![design_is_routed]} {
-    error "nets left unrouted after the repair"
-}
+reroute_changed $block $net_before ${prefix}_drc.rpt ${prefix}_maze.log ${prefix}_antennas.txt
 
 # Markers that the route left
 set passes 0
