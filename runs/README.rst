@@ -103,6 +103,9 @@ utilization is standard cells and macros over the core.
    r11    r11 slew database       gate drivers   +0.198 x    0.000 x    -0.044 x   0         0          n/a  1.264 / 50.6%          full_r11.rst
    r11    r11 gate database       hold stage     +0.196 x    0.000 x    +0.050 x   0         0          n/a  1.265 / 50.6%          full_r11.rst
    r11    r11 final database      sign-off       +0.196 s    0.000 s    +0.050 s   0         0 / 0      0    1.265 / 50.6%          full_r11.rst
+   x7     r11 final database      production     +0.198 x    0.000 x    -0.064 x   0         stopped    n/a  n/a                    production_x7.rst
+   x8     r11 final, windows      production     +0.198 x    0.000 x    -0.064 x   stopped   not run    n/a  n/a                    production_x7.rst
+   x9     r11 final, windows      production     +0.198 x    0.000 x    -0.064 x   0         stopped    n/a  n/a                    production_x7.rst
    =====  ======================  =============  ==========  =========  =========  ========  =========  ===  =====================  ==========================
 
 The DRC column of the detailed route gives the router's markers after its
