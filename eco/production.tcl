@@ -12,8 +12,9 @@
 # Each round (production_round.tcl, one session a round) extracts the
 # database, strengthens the driver of every net with a pin over its limit
 # less 12%, repairs setup and hold to small margins on the production
-# constraints, legalizes only the changed cells and routes only the changed
-# nets. A last round only measures. Fill then goes back in.
+# constraints and legalizes only the changed cells. The first round routes
+# every signal net again, later rounds only the changed nets. A last round
+# only measures. Fill then goes back in.
 
 source [file join [file dirname [file normalize [info script]]] .. flow common.tcl]
 source $flow_dir/timing_report.tcl
@@ -51,6 +52,7 @@ for {set round $first_round} {$round <= $max_rounds + 1} {incr round} {
     stamp_time "round $round"
     exec env PXM_IN=$input PXM_OUT=$output PXM_SDC=$eco_dir/pxm_func.sdc \
         PXM_SLEW_LIMIT=0.8 PXM_PREFIX=$prefix PXM_REPAIR=$repair \
+        PXM_FULL_ROUTE=[expr {$round == 1}] \
         PXM_MARKERS=$eco_reports/round[expr {$round - 1}]_drc.rpt \
         openroad -exit -no_init -threads [thread_count] $eco_dir/production_round.tcl >@ stdout 2>@ stderr
 
@@ -58,8 +60,7 @@ for {set round $first_round} {$round <= $max_rounds + 1} {incr round} {
     set counts [dict create {*}[read $in]]
     close $in
     lappend history [list $round [dict get $counts over_limit] [dict get $counts over_target]]
-    if {!$repair || ([dict get $counts over_target] == 0 && [dict get $counts hold_slack] >= 0
-                     && [dict get $counts markers_in] == 0)} break
+    if {!$repair || ([dict get $counts over_target] == 0 && [dict get $counts hold_slack] >= 0)} break
     set input $output
 }
 
