@@ -399,14 +399,16 @@ and routes the changed nets as a slew round does. In run r11 the drivers
 delayed the 24 gated branches enough that hold repair added 395 hold
 cells, most of them on scan-data inputs of reorder-queue words.
 
-The global-route stage allows congestion and judges it itself, up to ten
-overflowed gcells. The router writes its congestion report file only when
-overflow is left, so the stage runs the route with -verbose and takes the
-count from its final congestion table (flow/route_checks.tcl). A route without the table, or whose table
+The global-route stage and the production ECO's full route allow
+congestion and judge it themselves, up to ten overflowed gcells. The
+router writes its congestion report file only when overflow is left, and
+prints its final congestion table on an incremental route only with
+-verbose, so both routes run with -verbose and take the count from that
+table (flow/route_checks.tcl). A route without the table, or whose table
 and report file disagree, stops the stage. Before, the stage read a missing
 file as no overflow, and run cg1 had one Metal2 track over that it counted
-as none. The ECO rounds, the slew rounds and the production rounds route
-incrementally without -allow_congestion. A probe on run r9's clock-tree
+as none. The ECO rounds, the slew rounds and the later production rounds
+route incrementally without -allow_congestion. A probe on run r9's clock-tree
 database saw the router stop a full route without that option with
 GRT-0116. An incremental route
 without it was not probed.
@@ -449,29 +451,29 @@ puts the fill back, and writes the production database, DEF, netlist and
 GDS (eco/production_round.tcl holds one round).
 
 On run r9's database 3,565 pins were over their limits at the start, and
-the first round strengthened about 1,250 nets. Routed incrementally around
-the kept wires, those nets ended with router markers at the mouths of the
-east channel of ring pair A and the west channel of the table pair that
-twenty iterations did not clear (run x1), so run x6's first round routed
-every signal net again. Every round now routes only the nets whose pins
-changed, and three changes are meant to let that converge. New and resized cells are legalized with a
-hard keep-out over each of the six channel mouths, 100 um into the spine
-and 40 um past the channel at both ends, because the markers of run x1 and
-of run r11's first base ECO round sat among new buffers there (run r11:
-270 of 365 markers after five iterations in one 50 um square at the east
-mouth of ring pair A, which holds 63% cell area against 19% at the east
-mouth of the table pair). A register over its bound gets a buffer beside
-it instead of a larger size, so that only its output net changes: run
-x1's 225 resized registers had sent their clock, scan, reset and data nets
-back to the router as well, about 1,300 nets. Markers that a route leaves
-are cleared by up to two passes that take the wires of their nets out and
-route them again, and a round that inherits markers routes them even with
-nothing else to repair. Each round repairs hold on its
+the first round strengthened about 1,250 nets; on run r11's, 1,970 pins
+and 857 nets. Routed incrementally around the kept wires, the changed
+nets of the first round end with router markers at the channel mouths
+that the router does not clear in time (runs x1 and x2 on run r9's base,
+x7 to x10 on run r11's, ``runs/production_x7.rst``). Keep-outs over the
+spine end of each mouth and a buffer after each register in place of a
+larger size (run x7) halved the changed nets, 1,807 against run x1's
+3,125, but left 1,526 markers after five iterations, 1,498 of them in the
+first rows of three channels. Freeing every net of the channel windows as
+well (run x9) and the base stage's layer adjustments in the incremental
+global route (run x10, the same markers as run x7 iteration by iteration)
+did not help. The first round therefore takes every signal wire out and
+routes the block again as the base routing stages do, with the same layer
+adjustments, diodes at global route and three antenna passes (run x6).
+Cells that the round left in place are locked while the diodes are placed.
+The new cells change every mask from the base layers up, so the full
+route changes no mask that the ECO had left alone. Later rounds change a
+few hundred nets and route only those, together with the nets of any
+router marker that the round before left. Each round repairs hold on its
 extraction before it repairs slew, because with 60 ps of uncertainty the
 placement estimate read four scan-data paths above the 0.05 ns margin
 that sign-off read at -0.015 ns (run x3). The rounds go on while a pin
-is over its bound, hold fails or a marker is left, for three repairs at
-most, and the measuring session stops the ECO if a marker is left.
+is over its bound or hold fails, for three repairs at most.
 
 The ECO only resizes drivers and adds buffers and hold cells: ports, logic,
 clock trees, pins, outline and the TopMetal1 grid are frozen in

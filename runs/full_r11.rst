@@ -211,9 +211,28 @@ the two ends on the final database was not traced. Run k6
 the highest at 202.1, and none inside an SRAM macro: the diodes at the SRAM
 inputs cleared the four gates at 228 to 249 of run r9.
 
-6 Not yet run
-=============
+6 Production revision and hand-off
+==================================
 
-When this record was written the production ECO was running on run r11's
-final database, and the production sign-off and the hand-off folders had
-not run.
+The production ECO ran four times on run r11's final database in this
+build folder (runs x7 to x10, ``runs/production_x7.rst``), each time with
+an incremental reroute of its first round that did not converge in time,
+and each was stopped in its detailed route. The production revision of run
+r11's base is therefore not made, and its sign-off has not run. ``make
+handoff`` wrote the base revision's hand-off folder from the signed-off
+database (build/pxm/handoff/base: ODB, DEF, GDS, LEF, netlist, SPEF of
+each corner, Liberty of each corner from a session of its own, SDC of each
+mode, sign-off report, own-check logs and SHA256SUMS); its timing views
+give the port timing in ``doc/integration.rst``, Section 5.
+
+7 Times
+=======
+
+The base stages to GDS took about 4 h 20 min at twelve threads, counted
+from the stage logs without the stops: synthesis to detailed placement
+20 minutes, clock trees and global route 21, detailed route 69, the three
+ECO rounds 89, the slew stage 45, the gate-driver and hold stages 17, and
+fill and GDS 3. The base sign-off took 60 minutes at three threads with
+the stricter antenna deck beside it on one. The aim of about six hours for
+both revisions needs the production ECO, which with run x6's full route
+took about 3 h 15 min at twelve threads on run r9's base.

@@ -2,9 +2,9 @@
 .. production_x7.rst : incremental production reroute on run r11's base
 .. ============================================================================
 
-=====================================================
+======================================================
 Runs x7 to x10: the production reroute, incremental
-=====================================================
+======================================================
 
 Runs x7 to x10 are first rounds of the production ECO on run r11's signed-off
 final database, each in run r11's build folder at eight threads. Run x6
@@ -81,21 +81,35 @@ among the capture registers and their new buffers, where the keep-outs did
 not reach. Runs x7 and x9 were stopped in iterations 6 and 5, since
 neither would have finished the round in time for its sign-off.
 
-3 Cause and next change
-=======================
+3 Layer adjustments, run x10
+============================
 
 The incremental sessions global-route with no layer adjustment, while the
 base routing stage and run x6's full route reserve half of Metal2 and 15%
-of Metal3 and Metal4. The guides of the changed nets therefore fill
-Metal2 at the mouths, which the detailed router cannot realize there. The
-base ECO rounds share this, and their late iterations ran on one thread at
-the east mouth of ring pair A too (``runs/full_r11.rst``). Run x10 (commit
-cf295a0) keeps run x7's changes, drops the window rip-up and sets the base
-stage's adjustments before the incremental global route.
+of Metal3 and Metal4, so the guides of the changed nets might fill Metal2
+at the mouths. Run x10 (commit cf295a0) kept run x7's changes, dropped the
+window rip-up and set the base stage's adjustments before the incremental
+global route. Its detailed route read 16,076 markers after iteration 0 and
+3,907 after iteration 1, the same counts as run x7, so the adjustments did
+not change the guides that reach the detailed router, and the run was
+stopped. The cause was not found further.
 
-4 Not run or not checked
+4 Outcome
+=========
+
+Four different changes on run r11's base (runs x7 to x10), after runs x1
+and x2 on run r9's, left the incremental reroute of the first round far
+from converging. The production ECO goes back to run x6's method at
+commit fa36af4: its first round routes every signal net again, and later
+rounds route only the changed nets, with setup repair now skipping
+rebuffering as in the base rounds. The incremental reroute stays open with
+run x7's figure as its best: 1,526 markers after five iterations of the
+1,807 changed nets.
+
+5 Not run or not checked
 ========================
 
 No run of this record finished a round, so the production revision on run
 r11's base has no sign-off, and the allowance figures (cells moved, area
-added) of these rounds are not known.
+added) of these rounds are not known. Run x6's full route has not yet run
+on run r11's base.

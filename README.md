@@ -17,12 +17,14 @@ specification's outline goals ask for: run r11 gave **SIGNOFF PASS** with 30
 checks passed, and the project's own checks pass (`runs/signoff_r11.txt`,
 `runs/full_r11.rst`). The die is 9,077,400 um2 at a height of 1.500 times
 its width, with 50.57% utilization. The **production revision is not yet
-made on this base**: its ECO runs on run r11's final database, and its
-incremental reroute had not converged when this was written. The last
+made on this base**. The last
 production revision that passed, run x6, is an ECO on run r9's database on
-the first outline (2,510 x 3,765 um), which misses the area goal. Release
-1.0, one `make signoff` from an empty folder that signs off both revisions
-and writes both hand-off folders, has not been run. The RTL is frozen at
+the first outline (2,510 x 3,765 um), which misses the area goal. Four
+attempts at an incremental reroute of the production ECO's first round on
+run r11's base did not converge (runs x7 to x10, `runs/production_x7.rst`),
+and the ECO is back to run x6's full signal route, which has not yet run on
+this base. Release 1.0, one `make signoff` from an empty folder that signs
+off both revisions and writes both hand-off folders, has not been run. The RTL is frozen at
 commit 2794177 (`doc/plan.rst`, Section 6).
 
 Run r11 is `make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record` in a fresh
@@ -106,12 +108,17 @@ first outline.
   single-threaded router iterations at the east mouth of ring pair A,
   whose spine end holds 63% cell area against 19% at the east mouth of
   the table pair.
-- The production ECO's reroute is not yet incremental. Routed around the
-  kept wires, its changed nets did not converge at the channel mouths in
-  runs x1 and x2, nor in run r11's first attempt with keep-outs over the
-  mouths and buffered registers (1,526 markers after six iterations, most of
-  them in the channels' first rows at three mouths). Run x6 routed every
-  signal net again instead (`runs/full_r11.rst`, Section 6).
+- The production ECO's reroute is not incremental. Routed around the kept
+  wires, the first round's changed nets did not converge at the channel
+  mouths in runs x1 and x2 (run r9's base) nor in runs x7 to x10 (run r11's
+  base: keep-outs over the mouths and buffered registers, freed channel
+  windows, layer adjustments); the best, run x7, left 1,526 markers after
+  five iterations of its 1,807 nets, 1,498 of them in the first rows of
+  three channels. The first round therefore routes every signal net again,
+  as in run x6, which took 2 h 13 min at twelve threads
+  (`runs/production_x7.rst`). With it, `make signoff` of both revisions
+  takes longer than one working session of this machine, so release 1.0
+  has not been run.
 - bist_fail = 1 is never reached, since no fault can be placed in a macro
   from the ports (`doc/verification.rst`, Section 3).
 - The three surviving mutants of sign-off's draw, and the fault of review
