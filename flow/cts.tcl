@@ -210,6 +210,50 @@ set_placement_padding -global -left 1 -right 1
 detailed_placement
 
 # ============================================================================
+# Clock gates at their registers
+# ============================================================================
+# The tree builder roots each gated tree at the middle of the gate's
+# registers, and the gate, the kit's only sg13g2_slgcp_1 size, drives the
+# wire to that root. Placed near its enable logic, a gate stood up to 400 um
+# away, and after routing that wire read 0.80 to 1.36 ns at the slow corner
+# on 24 gates (run r11). Each gate moves to the centre of its registers'
+# clock pins, so that a tree buffer drives the long wire to the gate instead.
+set gate_moves {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    set xs {}
+    set ys {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} continue
+        lappend xs $x
+        lappend ys $y
+    }
+    if {[llength $xs] == 0} continue
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    lassign [$inst getLocation] x0 y0
+    lappend gate_moves [expr {abs($x - $x0) + abs($y - $y0)}]
+    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+}
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+set moved_total [::tcl::mathop::+ 0 {*}$gate_moves]
+puts [format "clock gates moved to their registers: %d, mean %.0f um, longest %.0f um" \
+          [llength $gate_moves] [dbu [expr {$moved_total / max(1, [llength $gate_moves])}]] \
+          [dbu [tcl::mathfunc::max 0 {*}$gate_moves]]]
+
+# ============================================================================
 # Macro clock pins off the register tree
 # ============================================================================
 # The tree builder would balance the SRAMs with the registers. Their clock
