@@ -53,6 +53,11 @@ foreach cell [get_cells -hierarchical *] {
     }
 }
 puts "clock-gate outputs over $gate_bound ns: [llength $long_outputs]"
+if {[llength $long_outputs] == 0} {
+    file copy -force $results_dir/5_6_eco.odb $results_dir/5_7_eco.odb
+    stamp_time "done, nothing to drive"
+    exit
+}
 
 set net_before  [net_signatures $block]
 set cell_before [cell_signatures $block]

@@ -32,7 +32,7 @@ for {set round 1} {$round <= $max_rounds + 1} {incr round} {
     set counts [dict create {*}[read $in]]
     close $in
     lappend history [list $round [dict get $counts over_limit] [dict get $counts over_target]]
-    if {!$repair || [dict get $counts over_target] == 0} break
+    if {!$repair || [dict get $counts over_target] == 0 || [dict exists $counts unchanged]} break
     set input $output
 }
 

@@ -109,6 +109,16 @@ dict for {name entry} $worst_of {
 close $log
 puts "[dict size $worst_of] nets strengthened"
 
+# A round whose every net was a clock net changes nothing, and the rounds
+# stop. In run r11 two such rounds each spent four minutes routing no net.
+if {[net_signatures $block] eq $net_before} {
+    set counts [open $prefix.counts a]
+    puts $counts "unchanged 1"
+    close $counts
+    stamp_time "done, nothing changed"
+    exit
+}
+
 # The new drivers load their own inputs more, and the inserted buffers
 # lengthen their paths: setup and hold are repaired to small margins.
 estimate_parasitics -placement
