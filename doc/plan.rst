@@ -234,7 +234,13 @@ tree builder roots the gated tree at the middle of its registers, up to
 400 um away. How much slower that wire reads at global route depends on
 the route. In run k3 the ring bank 3 capture gate's output took 0.84 ns at
 global route against 0.42 ns on the estimate, and the skew at global route
-was 0.845 ns.
+was 0.845 ns. The clock stage therefore moves each gate to the centre of
+its registers' clock pins before the tree is built (151 gates, 294 um on
+average), so that the gate drives a short wire to the root of its tree and
+a tree buffer drives the long wire to the gate. On run r11's placed
+database this read 0.441 ns of skew at global route, against 0.647 ns, with
+a quarter of the hold cells (run k6). It has not yet been routed in a full
+run.
 
 The 151 clock gates of the netlist are all instantiated in the RTL, through
 the pxm_clock_gate wrapper, on the wide registers (capture registers, crossbar

@@ -127,7 +127,7 @@ the buffers that stage 5_7 then put beside those gates delayed their
 branches enough that hold repair added 395 hold cells (``runs/full_r11.rst``).
 Run k6 moves each clock gate to the centre of its registers' clock pins
 before the tree is built and legalizes the gates alone (flow/cts.tcl of
-commit d2e0b4a, on a branch that joins the flow after run r11). The tree
+commit eeb3a2b, which joined the flow after run r11). The tree
 builder still roots the gated tree there, so the gate now drives a short
 wire, and the wire from the tree to the gate's clock pin is driven by a tree
 buffer. The stage log reads::
