@@ -152,3 +152,14 @@ route-count and antenna-report tests, the internal assertions (12 runs),
 sign-off's lock, design, bench, coverage and mutants groups, the placed
 checks in both modes, the floorplan and scan check, and the early run
 (lock, constrained, exceptions and sdc).
+
+
+Whole CI at six threads (run ci13)
+==================================
+
+Run ci13 is ``make -j2 test NUM_CORES=6 RTL_CORES=5`` of commit 522ecc9 in
+a fresh clone with an empty build folder and an empty HOME, beside a
+detailed route at three threads. It passed in 634 s (10.6 minutes), the
+first CI run with a temporary stamp file for each make. Every check of run
+ci12 passed again, with the mutants group in 295 s and the early run's
+four groups in 77 s.

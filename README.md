@@ -17,22 +17,22 @@ specification's outline goals ask for: run r11 gave **SIGNOFF PASS** with 30
 checks passed, and the project's own checks pass (`runs/signoff_r11.txt`,
 `runs/full_r11.rst`). The die is 9,077,400 um2 at a height of 1.500 times
 its width, with 50.57% utilization. The **production revision is not yet
-made on this base**. The last
-production revision that passed, run x6, is an ECO on run r9's database on
+made on this base**. The last production revision that passed, run x6, is an ECO on run r9's database on
 the first outline (2,510 x 3,765 um), which misses the area goal. Four
 attempts at an incremental reroute of the production ECO's first round on
 run r11's base did not converge (runs x7 to x10, `runs/production_x7.rst`),
 and the ECO is back to run x6's full signal route, which has not yet run on
 this base. Release 1.0, one `make signoff` from an empty folder that signs
-off both revisions and writes both hand-off folders, has not been run. The RTL is frozen at
-commit 2794177 (`doc/plan.rst`, Section 6).
+off both revisions and writes both hand-off folders, has not been run. The
+RTL is frozen at commit 2794177 (`doc/plan.rst`, Section 6).
 
 Run r11 is `make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record` in a fresh
 clone with an empty build folder. It was stopped and continued from its
-content stamps at commits 5720635, 1e421c0, bd043cd to de6f895 and 867642a,
+content stamps at commits 5720635, 1e421c0, bd043cd to de6f895 and 867642a
+(the base sign-off), and its production attempts ran at later commits,
 each time for a fault that the run had shown (`runs/full_r11.rst`), so it
 is not one run of one commit. Its base revision carries these changes
-since run r9, each judged at global route before the run:
+since run r9, the first three judged at global route before the run:
 
 - The register tree is planned before it is balanced: a trunk of its own
   from the clock port to the centre of the clock pins, clock nets between
@@ -55,7 +55,8 @@ router iterations at the east mouth of ring pair A, whose spine end holds
 63% cell area. Run k6 moves each clock gate to the centre of its
 registers before the tree is built; on run r11's placed database it
 reads a register skew of 0.441 ns at global route (r11: 0.647 ns) with a
-quarter of the hold cells, and it joins the flow after run r11.
+quarter of the hold cells. It is in the flow from commit eeb3a2b, after
+run r11, and has not yet been through the ECO stages or sign-off.
 
 `make signoff` builds the level from RTL through clock trees, global and
 detailed route, three ECO rounds that repair on sign-off's parasitics, a
@@ -203,8 +204,10 @@ placement and the cells' rail contacts, which only a legal placement can
 show. Split into the two stages, detailed placement still writes run r9's
 `3_4_placed.odb` byte for byte (run s1). The whole of `make test`
 passed in 813 s at two threads for each part on a loaded machine, from an
-empty folder and an empty HOME (run ci12, *Runs ciF, ciF8, ciT6, s1, ciS4
-and ci12*).
+empty folder and an empty HOME (run ci12), and in 634 s at six threads for
+the flow and five for the RTL groups on commit 522ecc9 (run ci13, *Runs
+ciF, ciF8, ciT6, s1, ciS4 and ci12* and *Whole CI at six threads* in
+`runs/ci_times.rst`).
 
 `make signoff-base` and `make signoff-production` start the stricter
 antenna deck (about 30 minutes on one core) beside the signoff command,
