@@ -163,9 +163,35 @@ same commit of every other stage.
 With the gates at their registers the register skew meets the 0.5 ns aim
 at global route, and most of run r11's hold repair is not needed. The
 setup misses before repair rise a little, since the enable nets to the gates
-are longer, and the repair closes them. Detailed routing, the ECO rounds and
-sign-off have not run on this tree, so the skew on sign-off extraction and
-the gate output slews after routing are not yet known.
+are longer, and the repair closes them.
+
+Run k6 then ran the detailed-route stage at three threads (2 h 25 min, no
+marker, three antenna passes, no antenna net left), and a measuring session
+read its routed database on the flow's extraction, which run r11's sign-off
+matched on its final database. The table compares it with run r11's routed
+database as its first ECO round read it.
+
+.. table:: Routed databases of runs r11 and k6, flow extraction
+
+   ================================================  ===============  ===============
+   Figure                                            r11              k6
+   ================================================  ===============  ===============
+   setup WNS, slow (ns)                              -0.139 (1)       -0.052 (1)
+   hold WNS, slow / fast (ns)                        -0.009 / -0.046  +0.074 / -0.001
+   failing hold endpoints, slow / fast               2 / 11           0 / 1
+   slew pins over their limits                       33               31
+   clock-gate outputs over 0.704 ns                  24 (slew stage)  0 (worst 0.170)
+   register skew, slow / fast (ns)                   n/a              0.590 / 0.252
+   macro lead, slow (ns)                             n/a              0.67 (0.50
+                                                                      to 0.81)
+   hold cells, of cell area                          1.41%            0.35%
+   ================================================  ===============  ===============
+
+After routing the register skew reads 0.590 ns, still over the 0.5 ns aim
+but well under run r11's 0.780 ns at sign-off, and no gate output needs the
+driver stage. The macro lead grew to 0.67 ns on average, more than the
+0.5 ns the plan asks for. The ECO rounds and sign-off have not run on this
+tree.
 
 4 Not run or not checked
 ========================

@@ -54,9 +54,11 @@ routing, 62 for the first ECO round (aim 30) and 45 for the slew stage
 router iterations at the east mouth of ring pair A, whose spine end holds
 63% cell area. Run k6 moves each clock gate to the centre of its
 registers before the tree is built; on run r11's placed database it
-reads a register skew of 0.441 ns at global route (r11: 0.647 ns) with a
-quarter of the hold cells. It is in the flow from commit eeb3a2b, after
-run r11, and has not yet been through the ECO stages or sign-off.
+reads a register skew of 0.441 ns at global route (r11: 0.647 ns) and
+0.590 ns after detailed routing on the flow's extraction, with a quarter of
+the hold cells and no clock-gate output over 0.704 ns. It is in the flow
+from commit eeb3a2b, after run r11, and has not yet been through the ECO
+stages or sign-off.
 
 `make signoff` builds the level from RTL through clock trees, global and
 detailed route, three ECO rounds that repair on sign-off's parasitics, a
@@ -79,7 +81,7 @@ first outline.
 | Setup, core_clk 9.434 ns, slow, 5% OCV | WNS >= 0 | +0.196 ns; shift mode +0.821 ns | `signoff`, run r11 |
 | Hold, every mode and corner | >= 0 | +0.050 ns worst (fast, shift) | `signoff`, run r11 |
 | Macro clock lead over the registers | about 0.5 ns | mean 0.518 ns slow (0.237 to 0.811 ns over the twelve macros), 0.209 ns fast, on the flow extraction of the final database | clock report of the final database, run r11 |
-| Register clock skew, core_clk | within 0.5 ns slow (aim) | 0.780 ns, so the aim is missed; 0.422 ns after the tree, 0.647 ns after global route; run k6 0.441 ns at global route; first outline 1.435 ns | `signoff`, run r11; clock reports, runs r11 and k6 (`runs/cts_k.rst`) |
+| Register clock skew, core_clk | within 0.5 ns slow (aim) | 0.780 ns, so the aim is missed; 0.422 ns after the tree, 0.647 ns after global route; run k6 0.441 ns at global route and 0.590 ns after detailed route (flow extraction); first outline 1.435 ns | `signoff`, run r11; clock reports, runs r11 and k6 (`runs/cts_k.rst`) |
 | Router markers, antennas | 0, 0 | 0 and 0; the stricter antenna deck marks 12 gate areas, highest ratio 202.1, none over the 220 that may stand and none inside an SRAM (run r9: 248.9) | `signoff` routing and antenna, run r11; own check antenna-strict on run r11's GDS |
 | DRC (kit deck) | 0 | 0 | `signoff`, run r11 |
 | LVS | clean | pass | `signoff`, run r11 |
@@ -102,8 +104,9 @@ first outline.
   on sign-off extraction (run r11), from 0.422 ns after the tree and
   0.647 ns after global route. Each sg13g2_slgcp_1 clock gate drove up to
   400 um to the root of its gated tree; run k6 moves the gates to their
-  registers and reads 0.441 ns at global route, but has not been routed
-  (`runs/cts_k.rst`, Section 3.1).
+  registers and reads 0.441 ns at global route and 0.590 ns after detailed
+  routing on the flow's extraction, but has not been through the ECO
+  stages or sign-off (`runs/cts_k.rst`, Section 3.1).
 - The first ECO round took 62 minutes against an aim of 30 and the slew
   stage 45 against 20 (run r11). Both spend most of their time in
   single-threaded router iterations at the east mouth of ring pair A,
