@@ -108,6 +108,7 @@ utilization is standard cells and macros over the core.
    x8     r11 final, windows      production     +0.198 x    0.000 x    -0.064 x   stopped   not run    n/a  n/a                    production_x7.rst
    x9     r11 final, windows      production     +0.198 x    0.000 x    -0.064 x   0         stopped    n/a  n/a                    production_x7.rst
    x10    r11 final, adjusted     production     +0.198 x    0.000 x    -0.064 x   0         stopped    n/a  n/a                    production_x7.rst
+   x11    r11 final, full route   production     +0.198 x    0.000 x    -0.064 x   0         0 / n/a    n/a  n/a                    production_x7.rst
    =====  ======================  =============  ==========  =========  =========  ========  =========  ===  =====================  ==========================
 
 The DRC column of the detailed route gives the router's markers after its

@@ -106,10 +106,23 @@ rebuffering as in the base rounds. The incremental reroute stays open with
 run x7's figure as its best: 1,526 markers after five iterations of the
 1,807 changed nets.
 
-5 Not run or not checked
+5 Full route on run r11's base, run x11
+=======================================
+
+Run x11 is eco/production.tcl of commit e0d7a84, run x6's method, on a copy
+of run r11's final database at eleven threads. Its first round strengthened
+the same 857 nets, added 62 hold cells, moved 190 resized cells and took
+the wires of all 64,302 signal nets out. The global route read no
+overflow, and the detailed route went from 21,186 markers after iteration 0
+to none in 44 minutes (run x6: 52 minutes at twelve threads on run r9's
+base). The run was stopped in its first antenna pass (100 nets), since
+the later rounds and the production sign-off would not have finished in
+the time left for this landing.
+
+6 Not run or not checked
 ========================
 
 No run of this record finished a round, so the production revision on run
 r11's base has no sign-off, and the allowance figures (cells moved, area
-added) of these rounds are not known. Run x6's full route has not yet run
-on run r11's base.
+added) of these rounds are not known. Run x11 stopped in its first
+antenna pass.

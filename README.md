@@ -17,14 +17,15 @@ specification's outline goals ask for: run r11 gave **SIGNOFF PASS** with 30
 checks passed, and the project's own checks pass (`runs/signoff_r11.txt`,
 `runs/full_r11.rst`). The die is 9,077,400 um2 at a height of 1.500 times
 its width, with 50.57% utilization. The **production revision is not yet
-made on this base**. The last production revision that passed, run x6, is an ECO on run r9's database on
-the first outline (2,510 x 3,765 um), which misses the area goal. Four
-attempts at an incremental reroute of the production ECO's first round on
-run r11's base did not converge (runs x7 to x10, `runs/production_x7.rst`),
-and the ECO is back to run x6's full signal route, which has not yet run on
-this base. Release 1.0, one `make signoff` from an empty folder that signs
-off both revisions and writes both hand-off folders, has not been run. The
-RTL is frozen at commit 2794177 (`doc/plan.rst`, Section 6).
+made on this base**. The last production revision that passed, run x6, is
+an ECO on run r9's database on the first outline (2,510 x 3,765 um), which
+misses the area goal. Four attempts at an incremental reroute of the
+production ECO's first round on run r11's base did not converge (runs x7
+to x10, `runs/production_x7.rst`), and the ECO is back to run x6's full
+signal route, whose first round on this base reached no router marker in
+44 minutes before its antenna passes (run x11, stopped there). Release
+1.0, one `make signoff` from an empty folder that signs off both revisions
+and writes both hand-off folders, has not been run. The RTL is frozen at commit 2794177 (`doc/plan.rst`, Section 6).
 
 Run r11 is `make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record` in a fresh
 clone with an empty build folder. It was stopped and continued from its
@@ -119,8 +120,9 @@ first outline.
   windows, layer adjustments); the best, run x7, left 1,526 markers after
   five iterations of its 1,807 nets, 1,498 of them in the first rows of
   three channels. The first round therefore routes every signal net again,
-  as in run x6, which took 2 h 13 min at twelve threads
-  (`runs/production_x7.rst`). With it, `make signoff` of both revisions
+  as in run x6, which took 2 h 13 min at twelve threads; on run r11's base
+  that route reached no marker in 44 minutes at eleven threads (run x11,
+  stopped in its first antenna pass, `runs/production_x7.rst`). With it, `make signoff` of both revisions
   takes longer than one working session of this machine, so release 1.0
   has not been run.
 - bist_fail = 1 is never reached, since no fault can be placed in a macro
