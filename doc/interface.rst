@@ -36,8 +36,11 @@ The two clocks are asynchronous to each other.
    fabric_clk    75 MHz      13.333 ns    AHB-Lite slave, table staging, irq
    ============  ==========  ===========  ==========================================
 
-In scan shift both clocks run at 25 MHz. Both clocks must run whenever
-either reset is asserted.
+The block is specified at these frequencies. Either clock may run slower
+only while the core_clk period stays below 0.8 fabric_clk periods. In scan
+shift both clocks run at 25 MHz. Both clocks must run whenever either reset
+is asserted. Outside reset either clock may stop while no AHB access is in
+progress.
 
 2.2 Core reset
 --------------
@@ -51,6 +54,8 @@ edge 1:
   was already decided completes whole and no later write is started;
 * at edge 3 every other core-domain register is reset.
 
+The fabric side sees the core enter reset two fabric_clk edges after edge 3.
+
 A beat or group transferred at edges 1 to 3 belongs to the frame that the
 reset abandons. From edge 3, src_ready and pnl_valid are low, bist_done and
 bist_fail are low, and the control registers hold their reset values. The
@@ -61,7 +66,7 @@ core_clk edge after core_rst_n rises. The fabric side sees the core leave
 reset two fabric_clk edges later.
 
 core_rst_n must be held low for at least 16 core_clk cycles and at least 8
-fabric_clk cycles (170 ns at the nominal frequencies). This covers the
+fabric_clk cycles (151 ns at the nominal frequencies). This covers the
 synchronizer, the SRAM quiesce cycle, and the fabric side's view of the
 reset, which must drop any request to the core before the core leaves reset.
 
@@ -191,11 +196,12 @@ discarded, and the line length stays 2,048.
 
 The beat with src_sof is the first beat of line 0 of a frame. Source lines
 are numbered from 0 in each frame. src_ready is driven from a register, so it
-never depends on src_valid, src_sof or src_eol in the same cycle. Accepted
-beats enter a two-beat input buffer, and the rules below apply to the beat
-at the head of that buffer. A beat that cannot be used yet waits there, and
-src_ready falls when the buffer is full, so up to two beats are accepted
-after the first one that waits. The line writer handles beats as follows.
+never depends on src_valid, src_sof or src_eol in the same cycle. src_valid
+may fall before its beat is accepted. Accepted beats enter a two-beat input
+buffer, and the rules below apply to the beat at the head of that buffer. A
+beat that cannot be used yet waits there, and src_ready falls when the
+buffer is full, so up to two beats are accepted after the first one that
+waits. The line writer handles beats as follows.
 
 * While the mapper is not in a frame and CTRL.ENABLE is 0, every beat is
   accepted and discarded.
@@ -211,7 +217,8 @@ after the first one that waits. The line writer handles beats as follows.
   lines, the source restarted early: IRQ_STATUS.SOURCE_EARLY is set, and the
   lines that will now never arrive are treated as outside the frame, so the
   remaining rows of the panel frame are completed with blank groups. Both
-  line counts then restart at 0 with the held beat.
+  line counts then restart at 0 with the held beat. SOURCE_EARLY is set only
+  for a src_sof that waits.
 
 Ring word w of ring line L (two pixels, pixel 2w in bits 29:0 and 2w+1 in
 bits 59:30, bits 63:60 zero) is stored in bank (w + L) mod 8 at row
@@ -376,6 +383,11 @@ the crossing and takes wait states.
    0x1C    IRQ_ENABLE   RW      0           bits 1:0, enables of IRQ_STATUS
    ======  ===========  ======  ==========  ======================================================
 
+STATUS.FRAME_ACTIVE is 1 while a panel frame has started and its last group
+has not yet been issued (Section 6.5). STATUS bits 25:16 hold the row being
+generated, ahead of the panel output, and read PANEL_ROWS from the end of the
+last row until the next frame starts.
+
 Writes to RO registers and to reserved bits have no effect; reserved bits
 read 0. When a status event and a write of 1 to clear it fall in the same
 cycle, the event wins and the bit stays set. irq is the OR of IRQ_STATUS
@@ -391,7 +403,8 @@ Entries are 64 bits and AHB writes 32. A write to the low word of an entry
 state. A write to the high word commits {high word, staging register} to the
 entry in one crossing and one SRAM write, so a fetch sees either the whole
 old entry or the whole new one. A high-word write commits whatever the
-staging register holds. The staging register is cleared by fabric reset.
+staging register holds and leaves it unchanged. The staging register is
+cleared by fabric reset.
 
 A read of either word reads the whole entry through the crossing and returns
 the addressed half.
@@ -407,8 +420,12 @@ starts and rises when it ends, about 10,250 core_clk cycles later. bist_fail
 is valid while bist_done is high and is 1 if any read differed. Both stay
 until the next test or core reset. bist_start is ignored while ENABLE is 1
 or a frame is active.
-During the test src_ready and pnl_valid are low. The test overwrites the
-ring and both tables, which must be written again before the next frame.
+During the test src_ready is low, and so is pnl_valid once the groups of
+the frame that ended before the test have been sent. Register accesses
+during the test complete normally. Software must not access the tables
+during the test, because a table write may then be lost and a table read
+returns undefined data. The test overwrites the ring and both tables, which
+must be written again before the next frame.
 
 9 Where requests meet
 =====================
@@ -466,41 +483,62 @@ counted from its grant.
 The frame turnaround is counted from the transfer of the last group of a
 panel frame to the transfer of the next frame's first group that reads a
 source line. It applies when the next frame's src_sof beat is presented
-before the last group is issued, so that the beat waits (Section 4), and
-when the source stays valid and the panel stays ready. The turnaround is then
-at most N + 16 core_clk cycles, where N is the number of beats of line 0 of
-the next frame.
+before the last group is issued, so that the beat waits (Section 4), when
+the source stays valid and the panel stays ready, and when no table is
+accessed over AHB. Let s be the source line that this first reading group
+reads, M the number of beats of source lines 0 to s, G the number of groups
+of the frame ahead of it, D the number of descriptors fetched ahead of its
+own (of every length, including those beyond the end of a row) and R the
+number of rows ahead of its row. The turnaround is then at most
+max(M + 16, G + 2D + 4R + 27 + V) core_clk cycles, where V is 0 when s is
+below 8 and otherwise 8 more than the number of beats of lines 8 to s.
 
-For the reference layout N is 960, so the bound is 976 cycles. At 60 Hz with
-750 line periods a frame (720 rows and 30 line periods of vertical blank) a
-line period is 2,356 core_clk cycles, and the turnaround takes at most 41% of
-one line period.
+The first term is the wait for lines 0 to s, the sum of the stages below.
+Cycle E is the cycle in which panel_frame_end is high.
 
-The bound is the sum of the stages below. Cycle E is the cycle in which
-panel_frame_end is high, which is the cycle after the last group of the frame
-is issued. The fetch of row 0's table entries and the drain of the reorder
-queue take far fewer than N cycles and overlap the write of line 0, so they
-add nothing.
-
-.. table:: Stages of the frame turnaround
+.. table:: Stages of the wait for the lines
 
    ===========================  ==========  ================================================================
    Stage                        Cycles      Reason
    ===========================  ==========  ================================================================
    held src_sof beat            2           the writer starts the frame in E+1 and writes the beat in E+2
-   rest of line 0               N - 1       one beat a cycle, and a ring write is always granted
+   rest of lines 0 to s         M - 1       one beat a cycle, since lines 0 to 7 are always inside the
+                                            writer's window and a ring write is always granted
    line count                   1           lines_complete counts the line in the cycle after its src_eol
                                             write
    expander                     5           line_ready, lane, clamp, address and group registers
    first grant                  1           the request registers load at the hand-over and grant in the
                                             next cycle
-   writer conflicts             3           a group leaves the request registers within four cycles
-                                            (models document, Section 3.1)
+   writer conflicts             2           the words of one group lie in different banks, and the writer
+                                            never takes one bank in three consecutive cycles
    grant to panel               9           four read stages (microarchitecture, Section 2), the head take
                                             and the four registers of the blend
-   last group of the frame      -4          issued in E-1, it is on the panel in E+4 at the earliest
-   total                        N + 16
+   last group of the frame      -3          a blank last group is handed over in E-2 and is on the panel
+                                            in E+3 at the earliest, a reading one in E+8
+   total                        M + 16
    ===========================  ==========  ================================================================
+
+The second term is the fetch of the table. The row-0 entry is read in E+4
+and the first descriptor enters the expander in E+12, so with nothing ahead
+the group is handed over in E+18 and, with the last four stages above, is
+on the panel at most 27 cycles after the last group. Each group ahead takes
+one expander cycle. Each descriptor ahead adds at most two cycles, because
+the fetch unit's four credits return five cycles after issue, so it issues
+at most four descriptors in five cycles. Each row ahead adds at most four
+cycles for its entry read and the row change in the expander.
+
+V covers a first reading line of 8 or more, which the writer may write only
+once the frame base of its row has been released (Section 6.5). The release
+reaches the writer at most six cycles after the cycle in which the second
+term would generate the group, and the line count and line_ready add two.
+V is these eight cycles and the beats of lines 8 to s, all of which may be
+written after the release.
+
+For the reference layout the first reading group is group 48 of row 0, on
+line 0 of 960 beats, behind one descriptor, so the bound is
+max(976, 77) = 976 cycles. At 60 Hz with 750 line periods a frame (720 rows
+and 30 line periods of vertical blank) a line period is 2,356 core_clk
+cycles, and the turnaround takes at most 41% of one line period.
 
 11 Reference layout
 ===================

@@ -193,9 +193,17 @@ only when the held src_sof beat is released.
 
 The model gives 962 cycles. Its writer, blend and expander are simpler than
 the RTL's, so the model also prints the bound of the interface specification
-(Section 10.2), computed from the stage constants of the RTL in the model's
-source, and fails when its own turnaround exceeds it. The constants are
-listed below.
+(Section 10.2) for the reference layout and fails when its own turnaround
+exceeds it. That bound is the larger of M + 16 and G + 2D + 4R + 27 + V
+cycles. The first term is the wait for source lines 0 to s, of M beats in
+all, s being the line that the first reading group reads. The second is the
+fetch of the table, with one cycle for each of the G groups ahead of that
+group, at most two for each of the D descriptors fetched ahead of its own
+and at most four for each of the R rows ahead of its row, and V adds the lines from
+8 to s when s is 8 or more. In the reference layout s is 0, M is 960, G is
+48, D is 1 and R is 0, so the first term of 976 cycles is the larger and the
+model computes only that one, from the stage constants of the RTL in its
+source. The constants are listed below.
 
 .. table:: Stage constants of the turnaround bound
 
@@ -208,12 +216,15 @@ listed below.
    FIRST_GRANT       1      from the hand-over to the first grant
    GRANT_WAIT        3      writer conflicts within the four-cycle bound (Section 3.1)
    PANEL_STAGES      9      from a grant to the panel transfer
-   LAST_GROUP        4      from panel_frame_end to the frame's last group at the earliest
+   LAST_GROUP        4      from panel_frame_end to the frame's last group on the panel
    ================  =====  ===========================================================
 
-For lines of N beats the bound is WRITER_START + (N - 1) + LINE_COUNT +
+For line 0 of M beats the first term is WRITER_START + (M - 1) + LINE_COUNT +
 EXPANDER_STAGES + FIRST_GRANT + GRANT_WAIT + PANEL_STAGES - LAST_GROUP, which
-is N + 16. The model prints the following line for the reference layout.
+is M + 16. The interface specification splits the same 16 cycles otherwise,
+with two cycles of writer conflicts and the last group on the panel three
+cycles after panel_frame_end at the earliest, so the sum is the same. The
+model prints the following line for the reference layout.
 
 .. code-block:: text
 

@@ -134,17 +134,21 @@ first outline.
   cannot bind, so it still counts the three as survivors
   (`doc/verification.rst`, Section 3.1).
 - A table read dropped by a fabric reset can answer the next access after
-  the release when the core_clk period is above 10.67 ns with fabric_clk at
-  13.333 ns. The read sweep of the crossing test passed at periods of 11 to
-  15 ns and failed at 16 ns (`doc/verification.rst`, Section 3.1). The
-  requirements give the core clock only at 106 MHz (9.434 ns), where this
-  cannot happen.
+  the release when the core_clk period is 0.8 fabric_clk periods or more
+  (10.67 ns with fabric_clk at 13.333 ns). The read sweep of the crossing
+  test passed at periods of 11 to 15 ns and failed at 16 ns
+  (`doc/verification.rst`, Section 3.1). The specification therefore lets
+  either clock run slower only while the core_clk period stays below 0.8
+  fabric_clk periods (interface specification, Section 2.1). At the
+  nominal 106 MHz (9.434 ns) the ratio is 0.71.
 - Row 0 of a frame is counted from its first group that reads a source
   line, not from its own first group: its 48 blank corner groups go out 15
   cycles after the previous frame ends, before line 0 is written, and
   counted from them the row would read about 2.33. The wait for line 0 is
-  bounded instead by the frame turnaround of N + 16 cycles, 976 for the
-  reference layout (`doc/interface.rst`, Section 10).
+  bounded instead by the frame turnaround, whose bound depends on the
+  lines and the table entries ahead of the first group that reads a line
+  and is 976 cycles for the reference layout (interface specification,
+  Section 10.2).
 - Synthesis infers no clock gates. The 151 gates are instantiated in the RTL,
   and 1,709 enable flops are fed back through multiplexers (`doc/plan.rst`,
   Section 2.1). A trial with Yosys inference (run cg1, `runs/clock_gate_cg1.rst`)
