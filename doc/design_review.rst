@@ -40,8 +40,8 @@ The table below lists the faults found in the first review.
          3.0.                                                 stated margin.                               sustained_rate of ``test=workload``
    R4    One clock gate a slot reloaded words       serious   Each word of each slot has its own clock     Assertion pxm_queue_word_check, a word
          that had landed a cycle earlier.                     gate, opened by that port's tag at t+4.      loads once between allocation and
-                                                                                                           retirement; the R4 fault fails all
-                                                                                                           twelve runs of the internal checks
+                                                                                                           retirement; the R4 fault fails
+                                                                                                           every run of the internal checks
                                                                                                            (test plan, Sections 4.2 and 5)
    R5    An AHB transfer in the first cycle after   serious   fabric_rst_n is HRESETn, released            Bench runs ``test=fabric_reset`` (access
          fabric reset was answered by a slave                 synchronously, and used without a            in the first cycle after release) and

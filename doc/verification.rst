@@ -12,8 +12,9 @@ PXM Subpixel Mapper: Test Plan
 The top-level testbench ``tb/pxm_tb.sv`` is written from the interface
 specification alone and checks the design only at its ports. It drives
 core_clk from ``+period_ns`` and fabric_clk at 13.333 ns with a phase that
-depends on the seed, holds test_mode, scan_en and scan_in at 0, and starts
-every run with both resets asserted from time 0 for their minimum lengths.
+depends on the seed, holds test_mode, scan_en and scan_in at 0 (test=scan_shift
+of Section 5.1 aside), and starts every run with both resets asserted from
+time 0 for their minimum lengths.
 Assertions on internal signals are kept apart from it and run in a build of
 their own (Section 5).
 
@@ -252,7 +253,9 @@ The following cases are not checked:
   place a bus write on a given core cycle;
 * a run line more than 6 above the frame base, which no table can produce
   (interface specification, Section 6.5);
-* scan shift, which has its own simulation;
+* the scan chains, which the RTL does not hold (scan_out is tied to 0) and
+  which have their own simulation on the netlist; the RTL run test=scan_shift
+  (Section 5.1) checks only that the design works again after a shift;
 * a whole 720-line frame of 1,920-pixel lines, since the lines that no row
   reads take the same path as short lines, and each such frame would add
   about 15 seconds of simulation against the bench's budget of 40 seconds;
@@ -362,9 +365,9 @@ cover of each is summarised below.
    =========================  ===========  ====================================  ===============================
    Mutant                     Bench runs   Internal checks (Section 5)           Sign-off mutants check
    =========================  ===========  ====================================  ===============================
-   pxm_desc_fetch.sv:79       pass         12 of 12 runs fail                    survivor 98 (control draw)
-   pxm_gather_arbiter.sv:153  pass         12 of 12 runs fail                    survivor 110 (control draw)
-   pxm_cdc_handshake.sv:122   pass         12 of 12 runs fail                    survivor 11 (draw over all)
+   pxm_desc_fetch.sv:79       pass         13 of 13 runs fail                    survivor 98 (control draw)
+   pxm_gather_arbiter.sv:153  pass         13 of 13 runs fail                    survivor 110 (control draw)
+   pxm_cdc_handshake.sv:122   pass         13 of 13 runs fail                    survivor 11 (draw over all)
    =========================  ===========  ====================================  ===============================
 
 4 Faults of the design review
@@ -465,7 +468,7 @@ row 0 group 49, with pnl_data 895c0a4a2d against 8d5d0a4a2d.
 The assertion pxm_queue_word_check (Section 5) catches the fault itself,
 with the crossbar unchanged. It counts the edges of each word's gated clock
 and fails when a word of an allocated slot loads a second time before the
-slot retires. With the one-line edit above, every one of the twelve runs of
+slot retires. With the one-line edit above, every one of the thirteen runs of
 the internal checks fails, test=workload first with "reorder slot 1 word 0
 loaded 2 times since its allocation, before it retired".
 
@@ -478,6 +481,12 @@ The queue and crossing checkers also count the edges of gated clocks in a
 process of their own and compare the counts with the enables at the next
 edge, so the result does not depend on the order of the processes within one
 time step.
+
+Each checker is off from the first edge with test_mode 1, where scan_en
+opens every clock gate and a shift can load any register, until an edge in
+core reset with test_mode 0, where its counts restart. It starts the same
+way, at the first core reset of a run. test_mode comes from the top level
+through an upward reference, pxm.test_mode.
 
 .. table:: Checkers
 
@@ -501,7 +510,16 @@ The checkers run only in their own build of the bench on the RTL, made by
 ``tb/internal_checks.sh``. It builds the bench with Verilator in --binary
 --timing mode, with the defines, warning and X options of sign-off's bench
 check, the kit's SRAM model and the clock gate cell model of the scan
-simulation, and makes every run of design.json. A run passes there with BENCH PASS
+simulation, and makes every run of design.json and test=scan_shift +seed=12.
+Sign-off allows a bench twelve runs, and its design check fails on a
+thirteenth in design.json, so the script adds that run itself. It maps a
+frame with table writes and register reads, sets test_mode and then scan_en
+with both clocks at 40 ns, shifts random scan_in for 300 core_clk cycles
+with AHB writes and bist_start at random, asserts both resets while scan_en
+is 1, clears scan_en and then test_mode, returns the clocks to 9.434 and
+13.333 ns, releases the resets, and checks the reset values, new tables
+and two frames. From test_mode rising to the core's return from reset the
+bench judges only the ports held in core reset. A run passes there with BENCH PASS
 as its last verdict, no failed assertion and exit status 0. A missing file,
 a build error, a time-out or a crash fails the script. An RTL folder given
 as its argument replaces the RTL, which is how the faults below were run.
@@ -521,7 +539,7 @@ The checkers were run on the RTL and on four copies of it outside the
 repository, each with one change. The R4 copy holds the edit of Section 4.2.
 Each mutant copy holds its mutant as sign-off describes it, written by hand
 in the RTL. For pxm_gather_arbiter.sv:153 the description names bank 0 but
-not the port, and the condition was forced for port 0. The table below gives
+not the port, and bank 0's read flag was set in every cycle. The table below gives
 the outcome. On the committed RTL the runs give the same FIGURE lines as
 sign-off's bench check.
 
@@ -530,10 +548,10 @@ sign-off's bench check.
    ==========================================  ==================  ===========================================
    RTL                                         Runs failed         First message of test=workload
    ==========================================  ==================  ===========================================
-   as committed                                0 of 12             none
-   R4 fault (one clock gate a slot)            12 of 12            reorder slot 1 word 0 loaded 2 times
-   pxm_desc_fetch.sv:79 mutant                 12 of 12            access_macro changed from 0 to 1
-   pxm_gather_arbiter.sv:153 mutant (bank 0)   12 of 12            bank 0 read strobe without a grant
-   pxm_cdc_handshake.sv:122 mutant             12 of 12            response register loaded 4 times against 3
+   as committed                                0 of 13             none
+   R4 fault (one clock gate a slot)            13 of 13            reorder slot 1 word 0 loaded 2 times
+   pxm_desc_fetch.sv:79 mutant                 13 of 13            access_macro changed from 0 to 1
+   pxm_gather_arbiter.sv:153 mutant (bank 0)   13 of 13            bank 0 read strobe without a grant
+   pxm_cdc_handshake.sv:122 mutant             13 of 13            response register loaded 4 times against 3
    ==========================================  ==================  ===========================================
 

@@ -2777,6 +2777,107 @@ module pxm_tb;
   endtask
 
   // ==========================================================================
+  // Run: scan shift between two stretches of traffic
+  // ==========================================================================
+  // Not a run of design.json, which holds sign-off's limit of twelve runs:
+  // tb/internal_checks.sh adds it. Nothing at the ports is judged from
+  // test_mode rising until both resets are released in functional mode, and
+  // the tables are written again afterwards, since the specification keeps
+  // nothing of the shift.
+  task automatic test_scan_shift();
+    int rows, groups, id, writes;
+    logic [31:0] value;
+    real functional_core, functional_fabric;
+    rows   = 12;
+    groups = 24;
+    functional_core   = core_period;
+    functional_fabric = fabric_period;
+
+    // traffic: tables, geometry, a frame, register reads
+    small_tables(rows, groups);
+    src_valid_pct = 90;
+    pnl_ready_pct = 80;
+    start_small_frame(rows, groups);
+    wait_rows(3, 50000);
+    reg_expect(ADDR_ID, ID_VALUE, "ID during a frame before scan shift");
+    reg_read(ADDR_STATUS, value);
+    if (value[0] !== 1'b1) fail($sformatf("STATUS %08h during a frame, FRAME_ACTIVE expected", value));
+    wait_frames(1, 100000);
+    wait_source_idle(50000);
+    reg_write(ADDR_CTRL, 32'd0);
+    reg_expect(ADDR_IRQ_STATUS, 32'd1, "FRAME_DONE before scan shift");
+    table_expect(1, 5, "descriptor before scan shift");
+    ahb_drain();
+
+    // test mode, then shift with both clocks at 40 ns
+    bench_live = 0;
+    @(negedge core_clk);
+    test_mode = 1'b1;
+    @(negedge core_clk);
+    scan_en       = 1'b1;
+    core_period   = 40.0;
+    fabric_period = 40.0;
+    note("scan shift: test_mode and scan_en 1, both clocks at 40 ns");
+    writes = 0;
+    for (int n = 0; n < 300; n++) begin
+      @(negedge core_clk);
+      scan_in    = 8'(rnd(256));
+      bist_start = 1'(rnd(2));
+      if (rnd(6) == 0) begin
+        case (rnd(3))
+          0: ahb_post(1, table_address(rnd(2), rnd(2 * rows)) + 16'(4 * rnd(2)), rnd_word(), id);
+          1: ahb_post(1, ADDR_CTRL, rnd_word(), id);
+          default: ahb_post(1, ADDR_ROW_GROUPS + 16'(4 * rnd(5)), rnd_word(), id);
+        endcase
+        writes++;
+      end
+    end
+
+    // both resets while scan_en is 1; writes not yet on the bus are given up
+    ahb_queue.delete();
+    @(negedge core_clk);
+    core_reset_assert();
+    fabric_rst_n     = 1'b0;
+    fabric_fall_time = $realtime;
+    staging_now      = '0;
+    wait_core(8);
+    @(negedge core_clk);
+    scan_en    = 1'b0;
+    scan_in    = '0;
+    bist_start = 1'b0;
+    @(negedge core_clk);
+    test_mode = 1'b0;
+    core_period   = functional_core;
+    fabric_period = functional_fabric;
+    note($sformatf("scan shift ended after %0d AHB writes posted; clocks back at %0.3f and %0.3f ns",
+                   writes, core_period, fabric_period));
+
+    // resets held for their minimum length at the functional clocks, then released
+    wait_core(2);
+    #(core_min_reset_ns);
+    @(posedge fabric_clk);
+    fabric_rst_n        <= 1'b1;
+    fabric_release_time = $realtime;
+    #(rnd_phase(core_period));
+    core_reset_release();
+    wait_core_up();
+    abandon_frames();
+    bench_live = 1;
+
+    // normal operation: reset values, new tables, two frames
+    registers_at_reset("after scan shift");
+    if (bist_done !== 1'b0 || bist_fail !== 1'b0) fail("bist_done or bist_fail high after scan shift and core reset");
+    small_tables(rows, groups);
+    for (int r = 0; r < rows; r++) table_expect(0, r, "row entry written after scan shift");
+    start_small_frame(rows, groups);
+    wait_frames(sb_frames_done + 1, 100000);
+    wait_source_idle(50000);
+    src_queue.push_back(uniform_frame(1, rows + 2, 32));
+    wait_frames(sb_frames_done + 1, 100000);
+    reg_expect(ADDR_IRQ_STATUS, 32'd1, "FRAME_DONE after scan shift");
+  endtask
+
+  // ==========================================================================
   // Start and end of a run
   // ==========================================================================
   function automatic string requested_run();
@@ -3034,11 +3135,17 @@ module pxm_tb;
     close_run();
   end
 
+  initial if (requested_run() == "scan_shift") begin
+    start_run();
+    test_scan_shift();
+    close_run();
+  end
+
   // any other name
   initial begin
     case (requested_run())
       "workload", "order", "rewrite", "badtable", "random", "core_reset", "fabric_reset", "crossing", "regs",
-      "release", "turnaround": ;
+      "release", "turnaround", "scan_shift": ;
       default: begin
         start_run();
         fail($sformatf("unknown test %s", test_name));
