@@ -163,3 +163,16 @@ detailed route at three threads. It passed in 634 s (10.6 minutes), the
 first CI run with a temporary stamp file for each make. Every check of run
 ci12 passed again, with the mutants group in 295 s and the early run's
 four groups in 77 s.
+
+
+Internal checks with a scan shift (run ic1)
+===========================================
+
+Run ic1 is ``CHECKS_THREADS=2 tb/internal_checks.sh`` at commit 18340b2,
+beside a layout run at twelve threads, about 3 minutes each time. With the
+checker file of commit b02d761, test=scan_shift +seed=12 failed 45 ns after
+scan_en rose ("response register loaded 48 times against 47 cycles of
+core_request with core_done") and the other twelve runs passed. As committed,
+all thirteen passed, with the same FIGURE lines in the twelve runs of
+design.json, and sign-off's design and bench groups passed (16 of 16 bench
+items).
