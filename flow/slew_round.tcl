@@ -101,7 +101,12 @@ dict for {name entry} $worst_of {
     set net [$block findNet $name]
     if {[$net getSigType] eq "CLOCK"} {
         set action "clock net, left to the tree"
-    } else {
+    } elseif {[catch {strengthen $net $sta_net $ratio $families sg13g2_buf_4} action]} {
+        # With the extracted parasitics read, an insert_buffer after a
+        # resize stops with EST-0104 (run r12). The estimate is made again
+        # and the net strengthened once more, as in the production ECO.
+        if {![string match "*EST-0104*" $action]} { error $action $::errorInfo }
+        estimate_parasitics -placement
         set action [strengthen $net $sta_net $ratio $families sg13g2_buf_4]
     }
     puts $log [format "%-60s %6.3f  %s" $name $ratio $action]
