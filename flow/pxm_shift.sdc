@@ -43,10 +43,11 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X $data_inputs
 set_load 0.020 [all_outputs]
 set_max_transition 1.2 [current_design]
 
-# SRAM read data: 64 fF on each A_DOUT pin, the memory's own limit. Its
-# Liberty writes that limit as 6.4e-14 in a library whose unit is the pF, so
-# sign-off holds these pins to this figure instead ([[timing.macro_pin]]).
-set_max_capacitance 0.064 [get_pins {u_bank_*.u_sram.u_macro/A_DOUT*}]
+# SRAM read data: 64 fF on each A_DOUT pin of the twelve macros, the
+# memory's own limit. Its Liberty writes that limit as 6.4e-14 in a library
+# whose unit is the pF, so sign-off holds these pins to this figure instead
+# ([[timing.macro_pin]]).
+set_max_capacitance 0.064 [get_pins {u_bank_*.u_sram.u_macro/A_DOUT* u_table_*.u_sram.u_macro/A_DOUT*}]
 
 # ============================================================================
 # core_clk interfaces

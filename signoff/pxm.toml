@@ -24,7 +24,7 @@ sdc  = ["flow/pxm_shift.sdc"]
 # Timing
 # ============================================================================
 [[timing.macro_pin]]
-name   = ["u_bank_*.u_sram.u_macro/A_DOUT*"]
+name   = ["u_bank_*.u_sram.u_macro/A_DOUT*", "u_table_*.u_sram.u_macro/A_DOUT*"]
 reason = "The SRAM Liberty gives A_DOUT a max_capacitance of 6.4e-14 in a library whose unit is the pF, 64 fF written in farads, which no load meets; the constraints of both modes set 64 fF (set_max_capacitance 0.064) on each of these pins, and each output drives one capture register beside the pin."
 
 # ============================================================================
