@@ -165,14 +165,16 @@ ci12 passed again, with the mutants group in 295 s and the early run's
 four groups in 77 s.
 
 
-Whole CI beside a layout run (run ci14)
-=======================================
+Whole CI beside a layout run (runs ci14 and ci15)
+=================================================
 
 Run ci14 is ``make -j2 test NUM_CORES=3 RTL_CORES=3`` of commit 5462a00 in
 a fresh clone with an empty build folder and an empty HOME, beside the
 detailed route of run r12 at twelve threads. It passed in 766 s, with the
 thirteen internal-check runs of run ic1, the mutants group in 576 s and the
-early run's groups in about 129 s.
+early run's groups in about 129 s. Run ci15, the same command of commit
+3156e9b (the A_DOUT limit on all twelve macros) beside run r12's slew
+stage, passed in 820 s, its sdc group included.
 
 Internal checks with a scan shift (run ic1)
 ===========================================

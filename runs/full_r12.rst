@@ -1,0 +1,86 @@
+.. ============================================================================
+.. full_r12.rst : base revision from an empty build folder, new machine
+.. ============================================================================
+
+==================================================================
+Run r12: the base revision from an empty folder with the k6 tree
+==================================================================
+
+Run r12 is ``make signoff-base NUM_CORES=12 SIGNOFF_FLAGS=--record`` in a
+fresh clone with an empty build folder, on a replacement machine that held
+none of run r11's results. It started at commit b02d761, which adds the
+64 fF limit on the SRAM A_DOUT pins to both modes' constraints, and is the
+first run whose clock tree moves each clock gate to the centre of its
+registers (run k6, ``runs/cts_k.rst``). The slew stage stopped with
+EST-0104 (Section 2), and the run was continued from that stage at commit
+a0dc6e7. Before the clock-gate stage the checkout moved to commit 3156e9b,
+whose constraints name the four table macros' A_DOUT pins as well; the
+limit changes no cell, and the stages from the clock-gate stage on read it.
+
+1 Stages
+========
+
+The table below gives each stage's time at twelve threads, from the times
+of its log files, with the figures of the flow's own reports (extraction
+from the detailed route on). CI run ci14 shared the machine during the
+detailed route.
+
+.. table:: Stages of run r12
+
+   ===================  =======  ==============================================
+   Stage                Minutes  Result
+   ===================  =======  ==============================================
+   synthesis            1        36,093 cells without ABC buffers
+   floorplan to scan    0.1      die 2,460 x 3,690 um
+   grid                 2
+   global placement     3
+   scan stitching       0.1      eight chains
+   detailed placement   15
+   clock trees          7        register skew 0.394 ns slow, 0.200 ns fast
+   global route         13       +0.011 ns setup, +0.038 ns hold, 36 slew pins
+   detailed route       89       0 markers, 3 antenna passes, 0 antenna nets
+   ECO round 1          70       31 slew pins in, 381 nets rerouted
+   ECO round 2          14       +0.056 ns setup, +0.048 ns hold, 43 nets
+   ECO round 3          10       +0.125 ns setup, +0.048 ns hold, 42 slew pins
+   slew stage           stopped  EST-0104, see Section 2
+   ===================  =======  ==============================================
+
+Global route and detailed route read the same figures as run k6 on run
+r11's placed database, to the picosecond, so synthesis and placement at
+this commit appear to give run r11's placed database (the two were not
+compared byte for byte). Against run r11 the detailed
+route took 20 minutes longer and the first ECO round 8 minutes longer,
+while hold cells fell from 1.41% to 0.35% of cell area at global route.
+
+.. table:: Entering and leaving the first ECO round
+
+   ==========================  ==========  ==========
+   Figure                      r11         r12
+   ==========================  ==========  ==========
+   setup WNS before (ns)       -0.139      -0.052
+   hold WNS before, fast (ns)  -0.046      -0.001
+   slew pins before            33          31
+   nets rerouted               360         381
+   round time (minutes)        62          70
+   setup WNS after (ns)        -0.320      -0.261
+   slew pins after             26          42
+   ==========================  ==========  ==========
+
+2 Slew stage
+============
+
+The slew stage's first round found 42 pins over their limits and 89 over
+the repair bounds, resized the drivers of four nets and then stopped at
+the first buffer insertion::
+
+   [ERROR EST-0104] inconsistent parasitics state
+   Error: slew_round.tcl, 108 EST-0104
+
+On the ECO round's database with the round's extracted parasitics read,
+insert_buffer on the failing net (u_table_desc0.macro_din[49], driven by an
+sg13g2_o21ai_1, which has no larger size) succeeds alone and fails after
+one resize, by swapMaster or by replace_cell alike. Run r11's slew stage
+had inserted no buffer after a resize. The production ECO's rounds met the
+same error in run x3 and make the estimate again and strengthen the net
+once more; commit a0dc6e7 does the same in the slew rounds, and the run
+was continued from the slew stage.

@@ -149,6 +149,24 @@ first outline.
   lines and the table entries ahead of the first group that reads a line
   and is 976 cycles for the reference layout (interface specification,
   Section 10.2).
+- The frame turnaround bound's fetch term (G + 2D + 4R + 27 + V) was
+  derived from the RTL and checked against the port measurements of seven
+  kinds of table; its terms for descriptors, rows ahead and lines above 7
+  have not been measured at the ports. The rate model (`make model-rate`)
+  splits the same 976 cycles with 3 cycles of writer conflict and 4 for
+  the last group, where the specification's stage table has 2 and 3.
+- The models document states that the four-cycle bound of the grant loop
+  relies on the writer never taking one bank in two consecutive cycles.
+  By reasoning on the RTL, a line of N beats with N = 2 (mod 8) breaks
+  that once at the line end; no run has shown a late grant, and the RTL
+  asserts the five-cycle read latency on every grant
+  (`doc/model.rst`, Section 3.1).
+- The scan-shift run of the internal checks (test=scan_shift) runs only
+  in `tb/internal_checks.sh` (`make internal-checks`, `make test`):
+  sign-off's bench allows twelve runs and design.json lists twelve. The
+  RTL has no scan chains before insertion, so in that run a shift only
+  opens the clock gates; of the four checkers only the response-load
+  checker was seen to fire during a shift before the fix.
 - Synthesis infers no clock gates. The 151 gates are instantiated in the RTL,
   and 1,709 enable flops are fed back through multiplexers (`doc/plan.rst`,
   Section 2.1). A trial with Yosys inference (run cg1, `runs/clock_gate_cg1.rst`)
