@@ -43,6 +43,10 @@ detailed route.
    ECO round 2          14       +0.056 ns setup, +0.048 ns hold, 43 nets
    ECO round 3          10       +0.125 ns setup, +0.048 ns hold, 42 slew pins
    slew stage           stopped  EST-0104, see Section 2
+   slew stage, again    47       40 nets strengthened, 104 rerouted, 0 pins left
+   gate drivers         2        no clock-gate output over 0.704 ns
+   hold stage           2        hold met on the extraction, no change
+   fill and GDS         4        1.2436 mm2 of standard cells, 50.3%
    ===================  =======  ==============================================
 
 Global route and detailed route read the same figures as run k6 on run
@@ -84,3 +88,44 @@ had inserted no buffer after a resize. The production ECO's rounds met the
 same error in run x3 and make the estimate again and strengthen the net
 once more; commit a0dc6e7 does the same in the slew rounds, and the run
 was continued from the slew stage.
+
+In the continued stage the round caught EST-0104 once, made the estimate
+again and went on: it resized the drivers of 27 nets, buffered 13 nets
+driven by sg13g2_o21ai_1 cells (SRAM input nets among them) and rerouted
+104 nets to no marker in about 40 minutes, most of it single-threaded
+router iterations. Its second round found no pin over a limit or a repair
+bound and ended the stage. No clock-gate output read over 0.704 ns, so the
+gate-driver stage added nothing (run r11: 24 drivers and 395 hold cells),
+and the hold stage found hold met on its extraction.
+
+3 Final database
+================
+
+The table below compares the final databases of runs r11 and r12 on the
+flow's own extraction (``6_timing.txt``, ``6_clock_tree.txt``).
+
+.. table:: Final databases, flow extraction
+
+   ==================================  ===============  ===============
+   Figure                              r11              r12
+   ==================================  ===============  ===============
+   setup WNS, slow (ns)                +0.196           +0.126
+   hold WNS, slow / fast (ns)          +0.069 / +0.050  +0.180 / +0.048
+   pins over their slew limits         0                0
+   register skew, slow / fast (ns)     0.780 / n/a      0.582 / 0.248
+   macro lead, slow, mean (ns)         0.518            0.681
+   standard cells (mm2)                1.2647           1.2436
+   hold cells, of cell area            2.05%            0.37%
+   utilization                         50.6%            50.3%
+   ==================================  ===============  ===============
+
+The register skew of 0.582 ns is under run r11's 0.780 ns but still over
+the aim of 0.5 ns; it grew from 0.441 ns at global route through the
+routing and ECO stages, and which branches set its two ends was not traced.
+The SRAM clocks lead the registers by 0.505 to 0.819 ns at the slow
+corner (mean 0.681 ns), more than the plan's 0.5 ns. The flow's electrical
+report lists no capacitance violator, with the 64 fF limit on every A_DOUT
+pin read from the constraints, and three fanout violators (fanout12821 at
+14, fanout24010 and fanout24021 at 9), which OpenSTA counts with the
+antenna diodes on their nets: without them the three drive 7, 4 and 8
+loads.

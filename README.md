@@ -12,28 +12,44 @@ written over AHB-Lite, describe the mapping. The block is one flat level,
 
 ## Status
 
-The **base revision is signed off** on the 2,460 x 3,690 um outline that the
-specification's outline goals ask for: run r11 gave **SIGNOFF PASS** with 30
-checks passed, and the project's own checks pass (`runs/signoff_r11.txt`,
-`runs/full_r11.rst`). The die is 9,077,400 um2 at a height of 1.500 times
-its width, with 50.57% utilization. The **production revision is not yet
-made on this base**. The last production revision that passed, run x6, is
-an ECO on run r9's database on the first outline (2,510 x 3,765 um), which
-misses the area goal. Four attempts at an incremental reroute of the
-production ECO's first round on run r11's base did not converge (runs x7
-to x10, `runs/production_x7.rst`), and the ECO is back to run x6's full
-signal route, whose first round on this base reached no router marker in
-44 minutes before its antenna passes (run x11, stopped there). Release
-1.0, one `make signoff` from an empty folder that signs off both revisions
-and writes both hand-off folders, has not been run. The RTL is frozen at commit 2794177 (`doc/plan.rst`, Section 6).
+The **base revision was signed off** on the 2,460 x 3,690 um outline that
+the specification's outline goals ask for: run r11 gave **SIGNOFF PASS**
+with 30 checks passed at commit 867642a, and the project's own checks
+passed (`runs/signoff_r11.txt`, `runs/full_r11.rst`). The die is 9,077,400
+um2 at a height of 1.500 times its width, with 50.57% utilization. That
+sign-off held the 768 SRAM A_DOUT pins to **no capacitance limit**, since
+the SRAM Liberty's 64 fF is written in the wrong unit and the constraints
+set none. From commit 3156e9b both modes' constraints hold every A_DOUT pin
+to 64 fF; **no sign-off has run with that limit yet**. Run r11's databases
+did not survive a change of machine, so the limit needs a new base run.
 
-Run r11 is `make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record` in a fresh
-clone with an empty build folder. It was stopped and continued from its
-content stamps at commits 5720635, 1e421c0, bd043cd to de6f895 and 867642a
-(the base sign-off), and its production attempts ran at later commits,
-each time for a fault that the run had shown (`runs/full_r11.rst`), so it
-is not one run of one commit. Its base revision carries these changes
-since run r9, the first three judged at global route before the run:
+Run r12, `make signoff-base NUM_CORES=12 SIGNOFF_FLAGS=--record` from an
+empty folder at commit b02d761, is that run (`runs/full_r12.rst`). It
+carries run k6's clock tree (each clock gate at the centre of its
+registers) and reads a register skew of 0.394 ns after the tree and
+0.441 ns at global route (run r11: 0.422 and 0.647 ns), with no overflow,
+no router marker after detailed routing and +0.125 ns setup after the third
+ECO round on the flow's extraction. Its slew stage stopped with EST-0104,
+an insert_buffer after a resize with extracted parasitics read, which
+commit a0dc6e7 handles as the production ECO does; the run went on from
+that stage. @R12STATE@
+
+The **production revision is not yet made on this outline**. The last
+production revision that passed, run x6, is an ECO on run r9's database on
+the first outline (2,510 x 3,765 um), which misses the area goal. Four
+attempts at an incremental reroute of the production ECO's first round on
+run r11's base did not converge (runs x7 to x10,
+`runs/production_x7.rst`), and the ECO is back to run x6's full signal
+route, whose first round on run r11's base reached no router marker in 44
+minutes before its antenna passes (run x11, stopped there). The base takes
+about 4 h 40 min to GDS at twelve threads and the production ECO about
+three hours, so release 1.0, one `make signoff` from an empty folder that
+signs off both revisions and writes both hand-off folders, does not fit
+one working session of this machine and has not been run. The RTL is
+frozen at commit 2794177 (`doc/plan.rst`, Section 6).
+
+Runs r11 and r12 carry these changes since run r9, the first three judged
+at global route before run r11:
 
 - The register tree is planned before it is balanced: a trunk of its own
   from the clock port to the centre of the clock pins, clock nets between
@@ -41,25 +57,23 @@ since run r9, the first three judged at global route before the run:
   repeaters after the tree (runs k1 and k2, `runs/cts_k.rst`).
 - Slew is repaired before routing against the wire capacitance that the
   extraction gives, and on nets whose global routes detour (runs q1 to q3,
-  `runs/grt_q.rst`). The first ECO round met 33 slew pins and rerouted 360
-  nets, against run r9's 1,150 and 2,022.
+  `runs/grt_q.rst`).
 - A diode stands beside each SRAM input driven by logic (904). The
-  stricter antenna deck now reads 202.1 at most, against run r9's 248.9.
+  stricter antenna deck read 202.1 at most on run r11, against run r9's
+  248.9.
 - After the slew stage, a buffer drives each clock-gate output that reads
-  over 0.704 ns (24 gates), since the production ECO may not change the
-  clock tree, and a last stage repairs hold on the extraction.
+  over 0.704 ns, since the production ECO may not change the clock tree,
+  and a last stage repairs hold on the extraction.
+- Run r12 only: each clock gate moves to the centre of its registers
+  before the tree is built (run k6, `runs/cts_k.rst`, Section 3.1).
 
-The stage times of run r11 at twelve threads were 69 minutes for detailed
-routing, 62 for the first ECO round (aim 30) and 45 for the slew stage
-(aim 20); the ECO rounds spend most of their time in single-threaded
-router iterations at the east mouth of ring pair A, whose spine end holds
-63% cell area. Run k6 moves each clock gate to the centre of its
-registers before the tree is built; on run r11's placed database it
-reads a register skew of 0.441 ns at global route (r11: 0.647 ns) and
-0.590 ns after detailed routing on the flow's extraction, with a quarter of
-the hold cells and no clock-gate output over 0.704 ns. It is in the flow
-from commit eeb3a2b, after run r11, and has not yet been through the ECO
-stages or sign-off.
+Run r11 was stopped and continued from its content stamps at several
+commits, each time for a fault that the run had shown, so it is not one
+run of one commit. Its stage times at twelve threads were 69 minutes for
+detailed routing, 62 for the first ECO round (aim 30) and 45 for the slew
+stage (aim 20); run r12 took 89 and 70 for the first two. The ECO rounds
+spend most of their time in single-threaded router iterations at the east
+mouth of ring pair A, whose spine end holds 63% cell area.
 
 `make signoff` builds the level from RTL through clock trees, global and
 detailed route, three ECO rounds that repair on sign-off's parasitics, a
@@ -82,11 +96,12 @@ first outline.
 | Setup, core_clk 9.434 ns, slow, 5% OCV | WNS >= 0 | +0.196 ns; shift mode +0.821 ns | `signoff`, run r11 |
 | Hold, every mode and corner | >= 0 | +0.050 ns worst (fast, shift) | `signoff`, run r11 |
 | Macro clock lead over the registers | about 0.5 ns | mean 0.518 ns slow (0.237 to 0.811 ns over the twelve macros), 0.209 ns fast, on the flow extraction of the final database | clock report of the final database, run r11 |
-| Register clock skew, core_clk | within 0.5 ns slow (aim) | 0.780 ns, so the aim is missed; 0.422 ns after the tree, 0.647 ns after global route; run k6 0.441 ns at global route and 0.590 ns after detailed route (flow extraction); first outline 1.435 ns | `signoff`, run r11; clock reports, runs r11 and k6 (`runs/cts_k.rst`) |
+| Register clock skew, core_clk | within 0.5 ns slow (aim) | 0.780 ns, so the aim is missed; 0.422 ns after the tree, 0.647 ns after global route; with the k6 tree 0.394 ns after the tree and 0.441 ns at global route (run r12), 0.590 ns after detailed route (run k6, flow extraction)@SKEWR12@; first outline 1.435 ns | `signoff`, run r11; clock reports, runs r11, r12 and k6 (`runs/cts_k.rst`) |
 | Router markers, antennas | 0, 0 | 0 and 0; the stricter antenna deck marks 12 gate areas, highest ratio 202.1, none over the 220 that may stand and none inside an SRAM (run r9: 248.9) | `signoff` routing and antenna, run r11; own check antenna-strict on run r11's GDS |
 | DRC (kit deck) | 0 | 0 | `signoff`, run r11 |
 | LVS | clean | pass | `signoff`, run r11 |
 | Max transition | 1.2 ns base | 0 pins over at every corner | `signoff` electrical, run r11 |
+| SRAM A_DOUT load | 64 fF a pin, both modes | @ADOUT@ | @ADOUTSRC@ |
 | Clock slew | 150 ps (typical) | 103 ps | `signoff` clocks, run r11 |
 | Static IR drop | <= 3% a rail | 0.05% | `signoff`, run r11 |
 | Power, workload | reported | 59.03 mW (typical), 20.0 mW of it in the clock network | `signoff`, run r11 |
@@ -98,18 +113,21 @@ first outline.
 
 ## Known limits
 
-- The production revision on the new base is not made (Status). The
-  hand-off folder of run r11's base revision is written by `make handoff`;
-  the production revision's views are still run x6's, on the first outline.
+- The production revision on the new outline is not made (Status). The
+  hand-off folder of run r11's base revision was written by `make handoff`
+  and did not survive the change of machine; the production revision's
+  views are still run x6's, on the first outline.
+- The SRAM A_DOUT pins' 64 fF limit (commit 3156e9b) has not been
+  through sign-off (Status).
 - The register skew aim of 0.5 ns at the slow corner is missed: 0.780 ns
   on sign-off extraction (run r11), from 0.422 ns after the tree and
   0.647 ns after global route. Each sg13g2_slgcp_1 clock gate drove up to
-  400 um to the root of its gated tree; run k6 moves the gates to their
-  registers and reads 0.441 ns at global route and 0.590 ns after detailed
-  routing on the flow's extraction, but has not been through the ECO
-  stages or sign-off (`runs/cts_k.rst`, Section 3.1).
+  400 um to the root of its gated tree; the k6 tree moves the gates to
+  their registers and reads 0.441 ns at global route (runs k6 and r12) and
+  0.590 ns after detailed routing on the flow's extraction (run k6)@SKEWKL@
+  (`runs/cts_k.rst`, Section 3.1).
 - The first ECO round took 62 minutes against an aim of 30 and the slew
-  stage 45 against 20 (run r11). Both spend most of their time in
+  stage 45 against 20 (run r11); in run r12 the first round took 70. Both spend most of their time in
   single-threaded router iterations at the east mouth of ring pair A,
   whose spine end holds 63% cell area against 19% at the east mouth of
   the table pair.
