@@ -32,7 +32,13 @@ no router marker after detailed routing and +0.125 ns setup after the third
 ECO round on the flow's extraction. Its slew stage stopped with EST-0104,
 an insert_buffer after a resize with extracted parasitics read, which
 commit a0dc6e7 handles as the production ECO does; the run went on from
-that stage. @R12STATE@
+that stage. On its final database the flow's extraction reads +0.126 ns
+setup, +0.048 ns hold, no slew pin and a register skew of 0.582 ns. Its
+sign-off at commit 3156e9b's constraints had passed 27 of its checks,
+electrical and slack among them, when this status was written, with DRC
+and LVS still running; the worst A_DOUT load there is 7.36 fF against
+64 fF (u_bank_ring4 A_DOUT[49], slow corner, both modes). That run is
+not a SIGNOFF PASS until its verdict is recorded.
 
 The **production revision is not yet made on this outline**. The last
 production revision that passed, run x6, is an ECO on run r9's database on
@@ -96,12 +102,12 @@ first outline.
 | Setup, core_clk 9.434 ns, slow, 5% OCV | WNS >= 0 | +0.196 ns; shift mode +0.821 ns | `signoff`, run r11 |
 | Hold, every mode and corner | >= 0 | +0.050 ns worst (fast, shift) | `signoff`, run r11 |
 | Macro clock lead over the registers | about 0.5 ns | mean 0.518 ns slow (0.237 to 0.811 ns over the twelve macros), 0.209 ns fast, on the flow extraction of the final database | clock report of the final database, run r11 |
-| Register clock skew, core_clk | within 0.5 ns slow (aim) | 0.780 ns, so the aim is missed; 0.422 ns after the tree, 0.647 ns after global route; with the k6 tree 0.394 ns after the tree and 0.441 ns at global route (run r12), 0.590 ns after detailed route (run k6, flow extraction)@SKEWR12@; first outline 1.435 ns | `signoff`, run r11; clock reports, runs r11, r12 and k6 (`runs/cts_k.rst`) |
+| Register clock skew, core_clk | within 0.5 ns slow (aim) | 0.780 ns, so the aim is missed; 0.422 ns after the tree, 0.647 ns after global route; with the k6 tree 0.394 ns after the tree and 0.441 ns at global route (run r12), 0.590 ns after detailed route (run k6, flow extraction); run r12's final database 0.582 ns (flow extraction); first outline 1.435 ns | `signoff`, run r11; clock reports, runs r11, r12 and k6 (`runs/cts_k.rst`) |
 | Router markers, antennas | 0, 0 | 0 and 0; the stricter antenna deck marks 12 gate areas, highest ratio 202.1, none over the 220 that may stand and none inside an SRAM (run r9: 248.9) | `signoff` routing and antenna, run r11; own check antenna-strict on run r11's GDS |
 | DRC (kit deck) | 0 | 0 | `signoff`, run r11 |
 | LVS | clean | pass | `signoff`, run r11 |
 | Max transition | 1.2 ns base | 0 pins over at every corner | `signoff` electrical, run r11 |
-| SRAM A_DOUT load | 64 fF a pin, both modes | @ADOUT@ | @ADOUTSRC@ |
+| SRAM A_DOUT load | 64 fF a pin, both modes | 7.36 fF worst (u_bank_ring4 A_DOUT[49], slow; 6.73 fF fast); run r11 held these pins to no limit | `signoff` electrical report, run r12, sign-off not complete |
 | Clock slew | 150 ps (typical) | 103 ps | `signoff` clocks, run r11 |
 | Static IR drop | <= 3% a rail | 0.05% | `signoff`, run r11 |
 | Power, workload | reported | 59.03 mW (typical), 20.0 mW of it in the clock network | `signoff`, run r11 |
@@ -124,7 +130,7 @@ first outline.
   0.647 ns after global route. Each sg13g2_slgcp_1 clock gate drove up to
   400 um to the root of its gated tree; the k6 tree moves the gates to
   their registers and reads 0.441 ns at global route (runs k6 and r12) and
-  0.590 ns after detailed routing on the flow's extraction (run k6)@SKEWKL@
+  0.590 ns after detailed routing on the flow's extraction (run k6), and 0.582 ns on run r12's final database, whose sign-off had not finished
   (`runs/cts_k.rst`, Section 3.1).
 - The first ECO round took 62 minutes against an aim of 30 and the slew
   stage 45 against 20 (run r11); in run r12 the first round took 70. Both spend most of their time in
