@@ -20,7 +20,7 @@ um2 at a height of 1.500 times its width, with 50.57% utilization. That
 sign-off held the 768 SRAM A_DOUT pins to **no capacitance limit**, since
 the SRAM Liberty's 64 fF is written in the wrong unit and the constraints
 set none. From commit 3156e9b both modes' constraints hold every A_DOUT pin
-to 64 fF; **no sign-off has run with that limit yet**. Run r11's databases
+to 64 fF; **no sign-off with that limit has reached its verdict yet**. Run r11's databases
 did not survive a change of machine, so the limit needs a new base run.
 
 Run r12, `make signoff-base NUM_CORES=12 SIGNOFF_FLAGS=--record` from an
@@ -123,8 +123,8 @@ first outline.
   hand-off folder of run r11's base revision was written by `make handoff`
   and did not survive the change of machine; the production revision's
   views are still run x6's, on the first outline.
-- The SRAM A_DOUT pins' 64 fF limit (commit 3156e9b) has not been
-  through sign-off (Status).
+- The SRAM A_DOUT pins' 64 fF limit (commit 3156e9b) has no sign-off
+  verdict yet (Status).
 - The register skew aim of 0.5 ns at the slow corner is missed: 0.780 ns
   on sign-off extraction (run r11), from 0.422 ns after the tree and
   0.647 ns after global route. Each sg13g2_slgcp_1 clock gate drove up to
