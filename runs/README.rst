@@ -107,6 +107,13 @@ utilization is standard cells and macros over the core.
    r11    r11 slew database       gate drivers   +0.198 x    0.000 x    -0.044 x   0         0          n/a  1.264 / 50.6%          full_r11.rst
    r11    r11 gate database       hold stage     +0.196 x    0.000 x    +0.050 x   0         0          n/a  1.265 / 50.6%          full_r11.rst
    r11    r11 final database      sign-off       +0.196 s    0.000 s    +0.050 s   0         0 / 0      0    1.265 / 50.6%          full_r11.rst
+   r12    empty folder, 36,093    clock trees    -0.025      -0.050     +0.050     n/a       not run    n/a  1.208 / 49.9%          full_r12.rst
+   r12    r12 tree database       global route   +0.011      0.000      +0.038     0         not run    0    1.240 / 50.3%          full_r12.rst
+   r12    r12 route database      detail route   -0.052 x    -0.052 x   -0.001 x   0         0          0    1.241 / 50.3%          full_r12.rst
+   r12    r12 route database      ECO round 1    -0.261 x    -1.805 x   +0.044 x   0         0          n/a  1.243 / 50.3%          full_r12.rst
+   r12    r12 ECO 1 database      ECO round 2    +0.056 x    0.000 x    +0.048 x   0         0          n/a  1.243 / 50.3%          full_r12.rst
+   r12    r12 ECO 2 database      ECO round 3    +0.125 x    0.000 x    +0.048 x   0         0          n/a  1.243 / 50.3%          full_r12.rst
+   r12    r12 slew database       final          +0.126 x    0.000 x    +0.048 x   0         0          n/a  1.244 / 50.3%          full_r12.rst
    x7     r11 final database      production     +0.198 x    0.000 x    -0.064 x   0         stopped    n/a  n/a                    production_x7.rst
    x8     r11 final, windows      production     +0.198 x    0.000 x    -0.064 x   stopped   not run    n/a  n/a                    production_x7.rst
    x9     r11 final, windows      production     +0.198 x    0.000 x    -0.064 x   0         stopped    n/a  n/a                    production_x7.rst

@@ -129,3 +129,30 @@ pin read from the constraints, and three fanout violators (fanout12821 at
 14, fanout24010 and fanout24021 at 9), which OpenSTA counts with the
 antenna diodes on their nets: without them the three drive 7, 4 and 8
 loads.
+
+4 Base sign-off
+===============
+
+The make's base sign-off started on the final database at 21:45 with the
+constraints of commit 3156e9b, at eleven threads with the stricter antenna
+deck beside it. When this record was written at 22:15 it had passed 27
+checks and was still running DRC and LVS, so it has no verdict::
+
+   PASS  electrical   19 of 19 items passed, 615 s
+   PASS  slack        42 of 42 items passed, 619 s
+   PASS  ir           2 of 2 items passed, 1577 s
+
+Its capacitance report names an A_DOUT pin as the pin with the least
+capacitance slack in every mode and corner, so every A_DOUT load lies
+under 64 fF by at least that slack:
+
+.. table:: Least capacitance slack, sign-off report of run r12
+
+   ==========  ==========  ======================================  ==========  =========
+   Mode        Corner      Pin                                     Load (fF)   Limit (fF)
+   ==========  ==========  ======================================  ==========  =========
+   func        slow        u_bank_ring4.u_sram.u_macro/A_DOUT[49]  7.358       64
+   func        typical     u_bank_ring4.u_sram.u_macro/A_DOUT[49]  7.027       64
+   func        fast        u_bank_ring4.u_sram.u_macro/A_DOUT[49]  6.732       64
+   shift       each        the same pin and loads                  as func     64
+   ==========  ==========  ======================================  ==========  =========
