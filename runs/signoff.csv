@@ -1,20 +1,20 @@
 name,figure,value
 pxm,bench_cycles,115966
 pxm,bench_sustained_rate,3.6641
-pxm,cell_area_um2,1.26472e+06
+pxm,cell_area_um2,1.24357e+06
 pxm,core_area_um2,8.76392e+06
 pxm,die_area_um2,9.0774e+06
 pxm,die_aspect,1.5
 pxm,excepted_endpoints,1482
 pxm,exceptions,22
-pxm,hold_slack_ns,0.050081
-pxm,max_delays_ns,36.6291
+pxm,hold_slack_ns,0.017978
+pxm,max_delays_ns,36.4506
 pxm,period_ns,9.434
-pxm,power_mw,59.029
-pxm,setup_slack_ns,0.196172
+pxm,power_mw,57.9148
+pxm,setup_slack_ns,0.126457
 pxm,synth_cells,43457
 pxm,timed_endpoints,43802
-pxm,wire_length_um,6.16866e+06
+pxm,wire_length_um,6.18847e+06
 pxm_production,bench_cycles,115966
 pxm_production,bench_sustained_rate,3.6641
 pxm_production,cell_area_added_pct,1.57895

@@ -8,37 +8,40 @@ cut-out, four subpixels a beat. A row table and up to 3,072 run descriptors,
 written over AHB-Lite, describe the mapping. The block is one flat level,
 `pxm`, in IHP SG13G2 at 106 MHz, with twelve 1024x64 single-port SRAMs.
 
-<img src="runs/pxm_routed_r11.png" width="240" alt="routed pxm, run r11: SRAM columns at the west and east edges with 160 um pin channels, logic in the spine and north band">
+<img src="runs/pxm_routed_r12.png" width="240" alt="routed pxm, run r12: SRAM columns at the west and east edges with 160 um pin channels, logic in the spine and north band">
 
 ## Status
 
-The **base revision was signed off** on the 2,460 x 3,690 um outline that
-the specification's outline goals ask for: run r11 gave **SIGNOFF PASS**
-with 30 checks passed at commit 867642a, and the project's own checks
-passed (`runs/signoff_r11.txt`, `runs/full_r11.rst`). The die is 9,077,400
-um2 at a height of 1.500 times its width, with 50.57% utilization. That
-sign-off held the 768 SRAM A_DOUT pins to **no capacitance limit**, since
-the SRAM Liberty's 64 fF is written in the wrong unit and the constraints
-set none. From commit 3156e9b both modes' constraints hold every A_DOUT pin
-to 64 fF; **no sign-off with that limit has reached its verdict yet**. Run r11's databases
-did not survive a change of machine, so the limit needs a new base run.
+The **base revision is signed off** on the 2,460 x 3,690 um outline that
+the specification's outline goals ask for: run r12, one
+`make signoff-base NUM_CORES=12 SIGNOFF_FLAGS=--record` from an empty
+folder on a replacement machine, gave **SIGNOFF PASS** with 29 checks
+passed (`runs/signoff_r12.txt`, `runs/full_r12.rst`). Setup is +0.126 ns
+(shift +1.451 ns), hold +0.018 ns, register skew 0.582 ns, and every SRAM
+A_DOUT pin is held to 64 fF in both modes, the worst load being 7.36 fF
+(u_bank_ring4 A_DOUT[49], slow corner). The die is 9,077,400 um2 at a
+height of 1.500 times its width, with 50.33% utilization. The own checks
+antenna-strict (2 gate areas, highest ratio 200.3), scan shift,
+X-propagation, utilization, hold share (0.37%) and TopMetal2 passed; the
+clock-slew and internal checks were still running when this was written
+and have no result for run r12. Sign-off's lock check read not applicable
+in the run's clone, which lies outside the folder of the locked limits;
+`signoff lock` passes in the project's checkout.
 
-Run r12, `make signoff-base NUM_CORES=12 SIGNOFF_FLAGS=--record` from an
-empty folder at commit b02d761, is that run (`runs/full_r12.rst`). It
-carries run k6's clock tree (each clock gate at the centre of its
-registers) and reads a register skew of 0.394 ns after the tree and
-0.441 ns at global route (run r11: 0.422 and 0.647 ns), with no overflow,
-no router marker after detailed routing and +0.125 ns setup after the third
-ECO round on the flow's extraction. Its slew stage stopped with EST-0104,
-an insert_buffer after a resize with extracted parasitics read, which
-commit a0dc6e7 handles as the production ECO does; the run went on from
-that stage. On its final database the flow's extraction reads +0.126 ns
-setup, +0.048 ns hold, no slew pin and a register skew of 0.582 ns. Its
-sign-off at commit 3156e9b's constraints had passed 27 of its checks,
-electrical and slack among them, when this status was written, with DRC
-and LVS still running; the worst A_DOUT load there is 7.36 fF against
-64 fF (u_bank_ring4 A_DOUT[49], slow corner, both modes). That run is
-not a SIGNOFF PASS until its verdict is recorded.
+Run r12 started at commit b02d761 and carries run k6's clock tree (each
+clock gate at the centre of its registers): register skew 0.394 ns after
+the tree, 0.441 ns at global route and 0.582 ns at sign-off (run r11:
+0.422, 0.647 and 0.780 ns), with 0.37% hold cells (r11: 2.05%). Its slew
+stage stopped with EST-0104, an insert_buffer after a resize with
+extracted parasitics read, which commit a0dc6e7 handles as the production
+ECO does, and the run went on from that stage; the checkout moved to
+commit 3156e9b, whose constraints add the four table macros' A_DOUT pins
+to the limit and change no cell, before the clock-gate stage. So run r12
+is one run from an empty folder, but of three commits. Run r11 (SIGNOFF
+PASS at commit 867642a, `runs/signoff_r11.txt`) held the A_DOUT pins to no
+capacitance limit, since the SRAM Liberty's 64 fF is written in the wrong
+unit and the constraints then set none; its databases did not survive the
+change of machine.
 
 The **production revision is not yet made on this outline**. The last
 production revision that passed, run x6, is an ECO on run r9's database on
@@ -95,27 +98,27 @@ first outline.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Sustained rate, reference layout | >= 3.0 subpixels/cycle | 3.664 (bench workload, rows 0 to 71 of one frame); row 0 of a following frame 3.673 from its first group that reads line 0, after a frame turnaround of 969 cycles against the specified bound of 976 (bench run turnaround); 3.671 (model, rows 1 to 719), row 0 3.678 | `signoff` bench, run r11; model: `make model-rate` |
-| Uncontended read to reorder slot | <= 5 cycles | 5, asserted in RTL on every grant | every bench run of `signoff`, run r11 |
-| Coverage, mutants | 90% lines and branches; 85% and 70% | 99.3% lines, 98.3% branches; mutants 96.7% and 90.0%; the three survivors fail the RTL runs with internal assertions, which sign-off's flattened mutant runs cannot hold (`doc/verification.rst`, Section 3.1) | `signoff`, run r11; `make internal-checks`, run r11 |
-| Cell count (synthesis, no ABC buffers) | about 31,000 | 36,091 at REORDER_DEPTH 12 (40,971 at 16, 50,262 at 24) | `signoff` size, run r11; depths 16 and 24 with the parameter changed (`doc/model.rst`, Section 2.3) |
-| Setup, core_clk 9.434 ns, slow, 5% OCV | WNS >= 0 | +0.196 ns; shift mode +0.821 ns | `signoff`, run r11 |
-| Hold, every mode and corner | >= 0 | +0.050 ns worst (fast, shift) | `signoff`, run r11 |
-| Macro clock lead over the registers | about 0.5 ns | mean 0.518 ns slow (0.237 to 0.811 ns over the twelve macros), 0.209 ns fast, on the flow extraction of the final database | clock report of the final database, run r11 |
-| Register clock skew, core_clk | within 0.5 ns slow (aim) | 0.780 ns, so the aim is missed; 0.422 ns after the tree, 0.647 ns after global route; with the k6 tree 0.394 ns after the tree and 0.441 ns at global route (run r12), 0.590 ns after detailed route (run k6, flow extraction); run r12's final database 0.582 ns (flow extraction); first outline 1.435 ns | `signoff`, run r11; clock reports, runs r11, r12 and k6 (`runs/cts_k.rst`) |
-| Router markers, antennas | 0, 0 | 0 and 0; the stricter antenna deck marks 12 gate areas, highest ratio 202.1, none over the 220 that may stand and none inside an SRAM (run r9: 248.9) | `signoff` routing and antenna, run r11; own check antenna-strict on run r11's GDS |
-| DRC (kit deck) | 0 | 0 | `signoff`, run r11 |
-| LVS | clean | pass | `signoff`, run r11 |
-| Max transition | 1.2 ns base | 0 pins over at every corner | `signoff` electrical, run r11 |
-| SRAM A_DOUT load | 64 fF a pin, both modes | 7.36 fF worst (u_bank_ring4 A_DOUT[49], slow; 6.73 fF fast); run r11 held these pins to no limit | `signoff` electrical report, run r12, sign-off not complete |
-| Clock slew | 150 ps (typical) | 103 ps | `signoff` clocks, run r11 |
-| Static IR drop | <= 3% a rail | 0.05% | `signoff`, run r11 |
-| Power, workload | reported | 59.03 mW (typical), 20.0 mW of it in the clock network | `signoff`, run r11 |
-| Hold buffers | < 6% of cell area (base) | 2.05% | own check hold-share, run r11 |
-| Utilization, routed | 50% +/- 1 point | 50.57% | `signoff` and own check utilization, run r11 |
-| Scan chains, reset X, TopMetal2 | pass | pass, pass, pass | own checks, run r11 |
-| Outline | die area <= 9,078,000 um2, height / width 1.49 to 1.51 | 2,460 x 3,690 um, 9,077,400 um2, 1.500 | `signoff` goals, run r11; derived in `doc/plan.rst`, Section 1.1.1 |
-| Production revision | hold 60 ps, slew 0.8 ns, hold cells < 8%, 2% cells moved, 3% area added, setup >= 0 | not made on run r11's base yet. First outline: SIGNOFF PASS, setup +0.210 ns, hold +0.048 ns at 60 ps, hold cells 1.81%, 0.60% of cells moved, 1.58% of area added | run x6 (`runs/production_x6.rst`) |
+| Sustained rate, reference layout | >= 3.0 subpixels/cycle | 3.664 (bench workload, rows 0 to 71 of one frame); row 0 of a following frame 3.673 from its first group that reads line 0, after a frame turnaround of 969 cycles against the specified bound of 976 (bench run turnaround); 3.671 (model, rows 1 to 719), row 0 3.678 | `signoff` bench, runs r11 and r12; model: `make model-rate` |
+| Uncontended read to reorder slot | <= 5 cycles | 5, asserted in RTL on every grant | every bench run of `signoff`, run r12 |
+| Coverage, mutants | 90% lines and branches; 85% and 70% | 99.3% lines, 98.3% branches; mutants 96.7% and 90.0%; the three survivors fail the RTL runs with internal assertions, which sign-off's flattened mutant runs cannot hold (`doc/verification.rst`, Section 3.1) | `signoff`, run r12; `make internal-checks`, run ci15 |
+| Cell count (synthesis, no ABC buffers) | about 31,000 | 36,091 at REORDER_DEPTH 12 (40,971 at 16, 50,262 at 24) | `signoff` size, run r12; depths 16 and 24 with the parameter changed (`doc/model.rst`, Section 2.3) |
+| Setup, core_clk 9.434 ns, slow, 5% OCV | WNS >= 0 | +0.126 ns; shift mode +1.451 ns | `signoff`, run r12 |
+| Hold, every mode and corner | >= 0 | +0.018 ns worst (fast, func and shift) | `signoff`, run r12 |
+| Macro clock lead over the registers | about 0.5 ns | mean 0.681 ns slow (0.505 to 0.819 ns over the twelve macros), 0.274 ns fast, on the flow extraction of the final database; run r11 0.518 ns | clock report of the final database, run r12 |
+| Register clock skew, core_clk | within 0.5 ns slow (aim) | 0.582 ns, so the aim is missed; 0.394 ns after the tree, 0.441 ns at global route; run r11 (before the k6 tree) 0.780 ns; first outline 1.435 ns | `signoff`, run r12; clock reports, runs r12 and k6 (`runs/cts_k.rst`) |
+| Router markers, antennas | 0, 0 | 0 and 0; the stricter antenna deck marks 2 gate areas, highest ratio 200.3, none over the 220 that may stand (run r11: 12, 202.1; run r9: 248.9) | `signoff` routing and antenna, run r12; own check antenna-strict on run r12's GDS |
+| DRC (kit deck) | 0 | 0 | `signoff`, run r12 |
+| LVS | clean | pass | `signoff`, run r12 |
+| Max transition | 1.2 ns base | 0 pins over at every corner | `signoff` electrical, run r12 |
+| SRAM A_DOUT load | 64 fF a pin, both modes | 7.36 fF worst (u_bank_ring4 A_DOUT[49], slow; 6.73 fF fast), both modes; run r11 held these pins to no limit | `signoff` electrical, run r12 |
+| Clock slew | 150 ps (typical) | 102 ps | `signoff` clocks, run r12 |
+| Static IR drop | <= 3% a rail | 0.05% | `signoff`, run r12 |
+| Power, workload | reported | 57.91 mW (typical), 18.8 mW of it in the clock network | `signoff`, run r12 |
+| Hold buffers | < 6% of cell area (base) | 0.37% | own check hold-share, run r12 |
+| Utilization, routed | 50% +/- 1 point | 50.33% | `signoff` and own check utilization, run r12 |
+| Scan chains, reset X, TopMetal2 | pass | pass, pass, pass | own checks, run r12 |
+| Outline | die area <= 9,078,000 um2, height / width 1.49 to 1.51 | 2,460 x 3,690 um, 9,077,400 um2, 1.500 | `signoff` goals, run r12; derived in `doc/plan.rst`, Section 1.1.1 |
+| Production revision | hold 60 ps, slew 0.8 ns, hold cells < 8%, 2% cells moved, 3% area added, setup >= 0 | not made on this outline yet. First outline: SIGNOFF PASS, setup +0.210 ns, hold +0.048 ns at 60 ps, hold cells 1.81%, 0.60% of cells moved, 1.58% of area added | run x6 (`runs/production_x6.rst`) |
 
 ## Known limits
 
@@ -123,15 +126,13 @@ first outline.
   hand-off folder of run r11's base revision was written by `make handoff`
   and did not survive the change of machine; the production revision's
   views are still run x6's, on the first outline.
-- The SRAM A_DOUT pins' 64 fF limit (commit 3156e9b) has no sign-off
-  verdict yet (Status).
-- The register skew aim of 0.5 ns at the slow corner is missed: 0.780 ns
-  on sign-off extraction (run r11), from 0.422 ns after the tree and
-  0.647 ns after global route. Each sg13g2_slgcp_1 clock gate drove up to
-  400 um to the root of its gated tree; the k6 tree moves the gates to
-  their registers and reads 0.441 ns at global route (runs k6 and r12) and
-  0.590 ns after detailed routing on the flow's extraction (run k6), and 0.582 ns on run r12's final database, whose sign-off had not finished
-  (`runs/cts_k.rst`, Section 3.1).
+- The register skew aim of 0.5 ns at the slow corner is missed: 0.582 ns
+  on sign-off extraction (run r12), from 0.394 ns after the tree and
+  0.441 ns at global route. Moving each clock gate to its registers (run
+  k6) took run r11's 0.780 ns down to that; which branches set the two
+  ends after routing was not traced (`runs/cts_k.rst`, Section 3.1;
+  `runs/full_r12.rst`, Section 3). Run r12's base hand-off folder has not
+  been written.
 - The first ECO round took 62 minutes against an aim of 30 and the slew
   stage 45 against 20 (run r11); in run r12 the first round took 70. Both spend most of their time in
   single-threaded router iterations at the east mouth of ring pair A,
