@@ -133,14 +133,43 @@ loads.
 4 Base sign-off
 ===============
 
-The make's base sign-off started on the final database at 21:45 with the
-constraints of commit 3156e9b, at eleven threads with the stricter antenna
-deck beside it. When this record was written at 22:15 it had passed 27
-checks and was still running DRC and LVS, so it has no verdict::
+The make's base sign-off ran on the final database from 21:45 to 22:24
+with the constraints of commit 3156e9b, at eleven threads with the
+stricter antenna deck beside it, and gave SIGNOFF PASS with 29 checks
+(``runs/signoff_r12.txt``; runs/signoff.csv rewritten by ``--record``).
+The lock check read not applicable, since the run's clone lies outside the
+folder that holds the locked limits; ``signoff lock`` passes in the
+project's checkout::
 
    PASS  electrical   19 of 19 items passed, 615 s
    PASS  slack        42 of 42 items passed, 619 s
    PASS  ir           2 of 2 items passed, 1577 s
+   SIGNOFF PASS pxm: 29 passed; not applicable: lock, frozen, levels, faults, record
+
+.. table:: Sign-off of runs r11 and r12, base revision
+
+   ====================================  ==================  ==================
+   Figure                                r11                 r12
+   ====================================  ==================  ==================
+   setup WNS, slow, func (ns)            +0.196              +0.126
+   setup WNS, slow, shift (ns)           +0.821              +1.451
+   hold WNS, every mode and corner (ns)  +0.050              +0.018
+   register clock skew, slow (ns)        0.780               0.582
+   clock latency, slow (ns)              4.43                4.25
+   clock slew, typical (ps)              103                 102
+   port skew, slow (ns)                  0.313               0.280
+   workload power, typical (mW)          59.03               57.91
+   clock power, typical (mW)             20.0                18.8
+   utilization                           50.57%              50.33%
+   standard cells                        65,876              64,800
+   stricter antenna deck, highest ratio  202.1 (12 areas)    200.3 (2 areas)
+   SRAM A_DOUT capacitance               not checked         7.36 fF of 64
+   ====================================  ==================  ==================
+
+Of the own checks, antenna-strict, scan shift, X-propagation,
+utilization, hold share (0.37%) and TopMetal2 passed; clock-slew and the
+internal checks were still running when the record was written, and have
+no result for this run. The base hand-off folder was not written.
 
 Its capacitance report names an A_DOUT pin as the pin with the least
 capacitance slack in every mode and corner, so every A_DOUT load lies
