@@ -166,10 +166,11 @@ project's checkout::
    SRAM A_DOUT capacitance               not checked         7.36 fF of 64
    ====================================  ==================  ==================
 
-Of the own checks, antenna-strict, scan shift, X-propagation,
-utilization, hold share (0.37%) and TopMetal2 passed; clock-slew and the
-internal checks were still running when the record was written, and have
-no result for this run. The base hand-off folder was not written.
+The own checks antenna-strict, scan shift, X-propagation, utilization,
+hold share (0.37%), TopMetal2 and the 13 internal-check runs passed, and
+clock-slew read 0.308 ns at worst on a clock pin at the slow corner; the
+make ended with status 0 at 22:30. The base hand-off folder was not
+written.
 
 Its capacitance report names an A_DOUT pin as the pin with the least
 capacitance slack in every mode and corner, so every A_DOUT load lies

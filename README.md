@@ -22,9 +22,9 @@ A_DOUT pin is held to 64 fF in both modes, the worst load being 7.36 fF
 (u_bank_ring4 A_DOUT[49], slow corner). The die is 9,077,400 um2 at a
 height of 1.500 times its width, with 50.33% utilization. The own checks
 antenna-strict (2 gate areas, highest ratio 200.3), scan shift,
-X-propagation, utilization, hold share (0.37%) and TopMetal2 passed; the
-clock-slew and internal checks were still running when this was written
-and have no result for run r12. Sign-off's lock check read not applicable
+X-propagation, utilization, hold share (0.37%), TopMetal2 and the 13
+internal-check runs passed, and clock-slew read 0.308 ns at worst on a
+clock pin (slow), and make ended with status 0. Sign-off's lock check read not applicable
 in the run's clone, which lies outside the folder of the locked limits;
 `signoff lock` passes in the project's checkout.
 
