@@ -487,9 +487,10 @@ before the last group is issued, so that the beat waits (Section 4), when
 the source stays valid and the panel stays ready, and when no table is
 accessed over AHB. Let s be the source line that this first reading group
 reads, M the number of beats of source lines 0 to s, G the number of groups
-of the frame ahead of it, D the number of descriptors fetched ahead of its
-own (of every length, including those beyond the end of a row) and R the
-number of rows ahead of its row. The turnaround is then at most
+of the frame ahead of it, D the number of descriptor indices that the rows
+take ahead of its own, whatever their length, including indices of 3,072 or
+more and those beyond the end of a row, and R the number of rows ahead of its
+row. The turnaround is then at most
 max(M + 16, G + 2D + 4R + 27 + V) core_clk cycles, where V is 0 when s is
 below 8 and otherwise 8 more than the number of beats of lines 8 to s.
 
@@ -522,9 +523,11 @@ The second term is the fetch of the table. The row-0 entry is read in E+4
 and the first descriptor enters the expander in E+12, so with nothing ahead
 the group is handed over in E+18 and, with the last four stages above, is
 on the panel at most 27 cycles after the last group. Each group ahead takes
-one expander cycle. Each descriptor ahead adds at most two cycles, because
-the fetch unit's four credits return five cycles after issue, so it issues
-at most four descriptors in five cycles. Each row ahead adds at most four
+one expander cycle. Each descriptor index ahead adds at most two cycles,
+because the fetch unit's four credits return five cycles after issue, so it
+issues at most four indices in five cycles. An index of 3,072 or more takes
+a credit and a fetch slot like any other, although it reads no entry and
+gives a blank run of length 0 (Section 6.3). Each row ahead adds at most four
 cycles for its entry read and the row change in the expander.
 
 V covers a first reading line of 8 or more, which the writer may write only
@@ -534,9 +537,10 @@ term would generate the group, and the line count and line_ready add two.
 V is these eight cycles and the beats of lines 8 to s, all of which may be
 written after the release.
 
-For the reference layout the first reading group is group 48 of row 0, on
-line 0 of 960 beats, behind one descriptor, so the bound is
-max(976, 77) = 976 cycles. At 60 Hz with 750 line periods a frame (720 rows
+For the reference layout the first reading group is group 48 of row 0
+(G = 48, R = 0), on line 0 of 960 beats (M = 960, V = 0), behind one
+descriptor index of its row (D = 1), so the bound is max(976, 77) = 976
+cycles. At 60 Hz with 750 line periods a frame (720 rows
 and 30 line periods of vertical blank) a line period is 2,356 core_clk
 cycles, and the turnaround takes at most 41% of one line period.
 

@@ -192,43 +192,19 @@ group. The first visible group waits for line 0, which the writer can start
 only when the held src_sof beat is released.
 
 The model gives 962 cycles. Its writer, blend and expander are simpler than
-the RTL's, so the model also prints the bound of the interface specification
-(Section 10.2) for the reference layout and fails when its own turnaround
-exceeds it. That bound is the larger of M + 16 and G + 2D + 4R + 27 + V
-cycles. The first term is the wait for source lines 0 to s, of M beats in
-all, s being the line that the first reading group reads. The second is the
-fetch of the table, with one cycle for each of the G groups ahead of that
-group, at most two for each of the D descriptors fetched ahead of its own
-and at most four for each of the R rows ahead of its row, and V adds the lines from
-8 to s when s is 8 or more. In the reference layout s is 0, M is 960, G is
-48, D is 1 and R is 0, so the first term of 976 cycles is the larger and the
-model computes only that one, from the stage constants of the RTL in its
-source. The constants are listed below.
-
-.. table:: Stage constants of the turnaround bound
-
-   ================  =====  ===========================================================
-   Constant          Value  Stage
-   ================  =====  ===========================================================
-   WRITER_START      2      from panel_frame_end to the ring write of the held beat
-   LINE_COUNT        1      from the src_eol write to lines_complete
-   EXPANDER_STAGES   5      from lines_complete to the group interface
-   FIRST_GRANT       1      from the hand-over to the first grant
-   GRANT_WAIT        3      writer conflicts within the four-cycle bound (Section 3.1)
-   PANEL_STAGES      9      from a grant to the panel transfer
-   LAST_GROUP        4      from panel_frame_end to the frame's last group on the panel
-   ================  =====  ===========================================================
-
-For line 0 of M beats the first term is WRITER_START + (M - 1) + LINE_COUNT +
-EXPANDER_STAGES + FIRST_GRANT + GRANT_WAIT + PANEL_STAGES - LAST_GROUP, which
-is M + 16. The interface specification splits the same 16 cycles otherwise,
-with two cycles of writer conflicts and the last group on the panel three
-cycles after panel_frame_end at the earliest, so the sum is the same. The
-model prints the following line for the reference layout.
+the RTL's, so the model also prints the frame turnaround bound of the
+interface specification (Section 10.2) for the reference layout and fails
+when its own turnaround exceeds it. The specification gives the bound, the
+meaning of its terms and the stages of its first term. In the reference
+layout the first term, of 976 cycles, is the larger, so the model computes
+only that one: its source holds one constant for each fixed row of the
+specification's stage table (WRITER_START, LINE_COUNT, EXPANDER_STAGES,
+FIRST_GRANT, GRANT_WAIT, PANEL_STAGES and LAST_GROUP, the last subtracted)
+and prints their sum for the reference layout's 960-beat lines.
 
 .. code-block:: text
 
-   turnaround bound of the RTL for 960-beat lines: 2 + 959 + 1 + 5 + 1 + 3 + 9 - 4 = 976 cycles (41.4% of a 2356-cycle line period)
+   frame turnaround bound for 960-beat lines: 2 + 959 + 1 + 5 + 1 + 2 + 9 - 3 = 976 cycles (41.4% of a 2356-cycle line period)
 
 The model's blend puts a group on the panel in cycle t+6 after its grant,
 against t+9 in the RTL, and its expander adds no register stage. These

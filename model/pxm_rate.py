@@ -20,14 +20,15 @@ FETCH_FIFO = 4
 LINE_PERIOD = 2356          # 106 MHz over 750 line periods at 60 Hz
 SOURCE_BEATS = 960          # 1,920-pixel test-pattern lines
 
-# Frame turnaround of the RTL, in core_clk cycles from panel_frame_end
-WRITER_START = 2            # held src_sof beat taken, then its ring write
-LINE_COUNT = 1              # lines_complete counts in the cycle after the src_eol write
-EXPANDER_STAGES = 5         # line_ready, lane, clamp, address and group registers
-FIRST_GRANT = 1             # request registers load at the hand-over, grant in the next cycle
-GRANT_WAIT = 3              # a group leaves the request registers within four cycles
-PANEL_STAGES = 9            # grant t to panel t+9: four read stages, head take, four blend registers
-LAST_GROUP = 4              # earliest panel transfer of the last group after panel_frame_end
+# Frame turnaround bound, in core_clk cycles: the stages of the wait for the
+# lines in the interface specification, Section 10.2, one constant a row
+WRITER_START = 2            # held src_sof beat
+LINE_COUNT = 1              # line count
+EXPANDER_STAGES = 5         # expander
+FIRST_GRANT = 1             # first grant
+GRANT_WAIT = 2              # writer conflicts
+PANEL_STAGES = 9            # grant to panel
+LAST_GROUP = 3              # last group of the frame (subtracted)
 
 
 # ----------------------------------------------------------------------------
@@ -126,8 +127,9 @@ def frame_schedule(rowtable, descriptors, row_groups, panel_rows, frame_lines, l
 
 
 def turnaround_bound(line_beats):
-    """Longest frame turnaround of the RTL: last group of a frame to the next
-    frame's first group that reads a source line, with the src_sof beat held."""
+    """First term of the frame turnaround bound (interface specification,
+    Section 10.2): last group of a frame to the next frame's first group that
+    reads a source line, with the src_sof beat held."""
     return (WRITER_START + line_beats - 1 + LINE_COUNT + EXPANDER_STAGES + FIRST_GRANT + GRANT_WAIT
             + PANEL_STAGES - LAST_GROUP)
 
@@ -345,7 +347,7 @@ def main():
         worst = rates.min() if worst is None else min(worst, rates.min())
     print("row 0 counts %d groups from group %d, its first that reads a source line"
           % (read_groups, groups - read_groups))
-    print("turnaround bound of the RTL for %d-beat lines: %d + %d + %d + %d + %d + %d + %d - %d = %d cycles"
+    print("frame turnaround bound for %d-beat lines: %d + %d + %d + %d + %d + %d + %d - %d = %d cycles"
           " (%.1f%% of a %d-cycle line period)" % (
               SOURCE_BEATS, WRITER_START, SOURCE_BEATS - 1, LINE_COUNT, EXPANDER_STAGES, FIRST_GRANT,
               GRANT_WAIT, PANEL_STAGES, LAST_GROUP, bound, 100.0 * bound / LINE_PERIOD, LINE_PERIOD))

@@ -171,15 +171,13 @@ first outline.
   cycles after the previous frame ends, before line 0 is written, and
   counted from them the row would read about 2.33. The wait for line 0 is
   bounded instead by the frame turnaround, whose bound depends on the
-  lines and the table entries ahead of the first group that reads a line
-  and is 976 cycles for the reference layout (interface specification,
+  lines, groups, descriptor indices and rows ahead of the first group that
+  reads a line and is 976 cycles for the reference layout (interface specification,
   Section 10.2).
 - The frame turnaround bound's fetch term (G + 2D + 4R + 27 + V) was
   derived from the RTL and checked against the port measurements of seven
-  kinds of table; its terms for descriptors, rows ahead and lines above 7
-  have not been measured at the ports. The rate model (`make model-rate`)
-  splits the same 976 cycles with 3 cycles of writer conflict and 4 for
-  the last group, where the specification's stage table has 2 and 3.
+  kinds of table; its terms for descriptor indices, rows ahead and lines above 7
+  have not been measured at the ports.
 - The models document states that the four-cycle bound of the grant loop
   relies on the writer never taking one bank in two consecutive cycles.
   By reasoning on the RTL, a line of N beats with N = 2 (mod 8) breaks
