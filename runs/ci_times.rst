@@ -176,6 +176,16 @@ early run's groups in about 129 s. Run ci15, the same command of commit
 3156e9b (the A_DOUT limit on all twelve macros) beside run r12's slew
 stage, passed in 820 s, its sdc group included.
 
+Whole CI alone (run ci16)
+=========================
+
+Run ci16 is ``make -j2 test NUM_CORES=8 RTL_CORES=6``, the command of
+.ci/run, of commit 86aa9f9 (documents and the rate model's constants) in a
+fresh clone with an empty build folder and an empty HOME, with no layout
+run beside it. It passed in 663 s: the thirteen internal-check runs, the
+bench (16 of 16 items), coverage, the mutants group in 310 s and the early
+run's constrained, exceptions and sdc groups in 71 s.
+
 Internal checks with a scan shift (run ic1)
 ===========================================
 
