@@ -138,10 +138,13 @@ and 8.7 seconds of simulation together, against a budget of 40 seconds.
                                half cycle of a table read crossing, each followed  with its own entry, and an interrupted
                                by a read of another table macro (in the first      read answered OKAY returns its own entry
                                cycle after a fabric reset's release)
-   test=regs +seed=9           ID, reset values, reserved bits, RO and W1C         every read as specified; memory test of
-                               registers, ERROR responses, pipelined order,        10,000 to 10,600 cycles with bist_fail 0;
-                               staging, irq, STATUS, memory test, bist_start       src_ready and pnl_valid low during it
-                               ignored, core reset during the memory test
+   test=regs +seed=9           ID, reset values, reserved bits, RO and W1C         every read as specified; CTRL reads back
+                               registers, ERROR responses, pipelined order,        1 and 0 while IRQ_ENABLE holds the other
+                               staging, irq, STATUS, CTRL read back, memory test,  value; memory test of 10,000 to 10,600
+                               bist_start ignored, core reset during the memory    cycles with bist_fail 0; src_ready and
+                               test and 10,600 cycles without bist_start after it  pnl_valid low during it; after the reset
+                                                                                   that interrupts a test, bist_done and
+                                                                                   bist_fail stay 0 and BIST_ACTIVE is clear
    test=release +seed=10       line release and frame end, the cases of the        row 1 shows the named line at 1:1 and
                                Murphi models (Section 2.1)                         every frame ends; the writer takes the
                                                                                    rest of each source frame; the tables and
@@ -370,13 +373,14 @@ cover of each is summarised below.
    pxm_cdc_handshake.sv:122   pass         13 of 13 runs fail                    survivor 11 (draw over all)
    =========================  ===========  ====================================  ===============================
 
-4 Faults of the design review
-=============================
+4 Planted faults
+================
 
-The faults of findings R2 and R4 (design review, Section 2) were each placed
-in a copy of the RTL outside the repository. Each copy was built with the
-bench as sign-off builds it, with Verilator in --binary --timing mode, and
-all eleven runs were made.
+The faults of findings R2 and R4 (design review, Section 2), and the two
+one-line faults of Section 4.3, were each placed in a copy of the RTL
+outside the repository. Each copy was built with the bench as sign-off
+builds it, with Verilator in --binary --timing mode, and all runs of the
+bench at the time were made (eleven for R2 and R4, twelve for Section 4.3).
 
 4.1 Groups retired out of order (R2)
 ------------------------------------
@@ -471,6 +475,37 @@ and fails when a word of an allocated slot loads a second time before the
 slot retires. With the one-line edit above, every one of the thirteen runs of
 the internal checks fails, test=workload first with "reorder slot 1 word 0
 loaded 2 times since its allocation, before it retired".
+
+4.3 CTRL read and the memory test after a core reset
+----------------------------------------------------
+
+Each of the two faults below changes one line and shows at the ports only
+in test=regs. That run reads CTRL back after writes of 1 and of 0 while
+IRQ_ENABLE holds the other value, and after the core reset that interrupts
+a memory test it watches bist_done and bist_fail for 10,600 core_clk
+cycles, longer than a whole test, before it starts the next test. The
+other eleven runs pass with each fault.
+
+.. table:: Runs that fail with the one-line faults
+
+   ==================================  ==============  ========================================================
+   Fault                               Failing run     First message
+   ==================================  ==============  ========================================================
+   pxm_ahb_regs.sv, register read:     test=regs       CTRL after a write of 1: register 0004 reads 00000000,
+   the case item of offset 1 (CTRL)    +seed=9         expected 00000001
+   becomes offset 0, so that CTRL
+   reads as IRQ_ENABLE
+   pxm_mbist.sv, sequencer: issuing_q  test=regs       bist_done 0, bist_fail 1 2049 core cycles after a core
+   keeps its value through a core      +seed=9         reset that interrupted a memory test
+   reset, so an interrupted test
+   runs on after the reset
+   ==================================  ==============  ========================================================
+
+With the second fault the sequencer goes on issuing after the reset,
+without a bist_start, and bist_fail rises 2,049 core cycles after it. The
+specification gives both outputs low from the third edge of a core reset,
+and changed only by a test that starts later (interface specification,
+Sections 2.2 and 8).
 
 5 Internal assertions
 =====================

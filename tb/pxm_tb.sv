@@ -2697,8 +2697,11 @@ module pxm_tb;
     groups = 24;
     small_tables(rows, groups);
     set_geometry(groups, rows, rows + 2);
+    // CTRL is read back with IRQ_ENABLE at 0 here and at 1 before the memory
+    // test, so that its value differs from IRQ_ENABLE's both times
     reg_write(ADDR_IRQ_ENABLE, 32'd0);
     reg_write(ADDR_CTRL, 32'd1);
+    reg_expect(ADDR_CTRL, 32'd1, "CTRL after a write of 1");
     src_valid_pct = 90;
     pnl_ready_pct = 80;
     src_queue.push_back(uniform_frame(1, rows + 2, 32));
@@ -2728,6 +2731,7 @@ module pxm_tb;
 
     // memory test, with a second bist_start during it (ignored)
     reg_write(ADDR_CTRL, 32'd0);
+    reg_expect(ADDR_CTRL, 32'd0, "CTRL after a write of 0");
     src_valid_pct = 100;
     src_queue.push_back(uniform_frame(0, 40, 400));
     run_bist(1, cycles);
@@ -2759,8 +2763,20 @@ module pxm_tb;
     #(rnd_phase(core_period));
     core_reset_pulse(core_min_reset_ns);
     wait_core_up();
-    wait_core(20);
-    if (bist_done !== 1'b0) fail("bist_done high after a core reset");
+    // The reset abandons the test: with no new bist_start, bist_done and
+    // bist_fail stay low for longer than a whole test takes.
+    for (int n = 0; n < 10600; n++) begin
+      @(posedge core_clk);
+      if (bist_done !== 1'b0 || bist_fail !== 1'b0) begin
+        fail($sformatf("bist_done %b, bist_fail %b %0d core cycles after a core reset that interrupted a memory test",
+                       bist_done, bist_fail, n));
+        break;
+      end
+      if (n == 2000) begin
+        reg_read(ADDR_STATUS, value);
+        if (value[1] !== 1'b0) fail($sformatf("STATUS %08h after a core reset during a memory test, BIST_ACTIVE clear expected", value));
+      end
+    end
     run_bist(0, cycles);
     note($sformatf("memory test after core reset took %0d core cycles", cycles));
     wait_source_idle(100000);
