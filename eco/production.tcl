@@ -10,11 +10,13 @@
 # with setup slack kept non-negative.
 #
 # Each round (production_round.tcl, one session a round) extracts the
-# database, strengthens the driver of every net with a pin over its limit
-# less 12%, repairs setup and hold to small margins on the production
-# constraints and legalizes only the changed cells. The first round routes
-# every signal net again, later rounds only the changed nets. A last round
-# only measures. Fill then goes back in.
+# database, repairs setup and hold on the extraction where either misses,
+# strengthens the driver of every net with a pin over its limit less 12%,
+# repairs setup and hold to small margins on the production constraints
+# and legalizes only the changed cells. The first round routes every
+# signal net again, later rounds only the changed nets. The rounds stop
+# when no pin is over its target and setup and hold are met on the
+# extraction, and a last round only measures. Fill then goes back in.
 
 source [file join [file dirname [file normalize [info script]]] .. flow common.tcl]
 source $flow_dir/timing_report.tcl
@@ -31,17 +33,28 @@ file mkdir $eco_results $eco_reports
 # Rounds
 # ============================================================================
 # PXM_FIRST_ROUND restarts the rounds from the database that the round
-# before it wrote, and PXM_MAX_ROUNDS lowers the number of repair rounds.
-set max_rounds  [expr {[info exists ::env(PXM_MAX_ROUNDS)] ? $::env(PXM_MAX_ROUNDS) : 3}]
+# before it wrote, and PXM_MAX_ROUNDS changes the number of repair rounds.
+# Up to five repair with the default: a round whose own repairs leave
+# setup or hold missing on the next extraction gets another round after
+# it, and the rounds stop at the first one that finds nothing to repair.
+set max_rounds  [expr {[info exists ::env(PXM_MAX_ROUNDS)] ? $::env(PXM_MAX_ROUNDS) : 5}]
 set first_round [expr {[info exists ::env(PXM_FIRST_ROUND)] ? $::env(PXM_FIRST_ROUND) : 1}]
 set input       $start_odb
 set history     {}
+
+proc round_entry {round counts} {
+    foreach name {over_limit over_target setup_slack hold_slack} {
+        if {![dict exists $counts $name]} { error "round $round: no $name in its counts" }
+    }
+    return [list $round [dict get $counts over_limit] [dict get $counts over_target] \
+                [dict get $counts setup_slack] [dict get $counts hold_slack]]
+}
 
 for {set round 1} {$round < $first_round} {incr round} {
     set in [open $eco_reports/round$round.counts]
     set counts [dict create {*}[read $in]]
     close $in
-    lappend history [list $round [dict get $counts over_limit] [dict get $counts over_target]]
+    lappend history [round_entry $round $counts]
     set input $eco_results/round$round.odb
 }
 
@@ -59,8 +72,9 @@ for {set round $first_round} {$round <= $max_rounds + 1} {incr round} {
     set in [open $prefix.counts]
     set counts [dict create {*}[read $in]]
     close $in
-    lappend history [list $round [dict get $counts over_limit] [dict get $counts over_target]]
-    if {!$repair || ([dict get $counts over_target] == 0 && [dict get $counts hold_slack] >= 0)} break
+    lappend history [round_entry $round $counts]
+    if {!$repair || ([dict get $counts over_target] == 0 && [dict get $counts hold_slack] >= 0
+                     && [dict get $counts setup_slack] >= 0)} break
     set input $output
 }
 
@@ -127,9 +141,9 @@ set moved_pct [expr {100.0 * $moved / [dict size $start_cells]}]
 set area_pct  [expr {100.0 * ($final_area - $start_area) / $start_area}]
 
 set summary [open $eco_reports/eco_summary.txt w]
-puts $summary [format "%-8s %16s %16s" round "over limits" "over targets"]
+puts $summary [format "%-8s %16s %16s %12s %12s" round "over limits" "over targets" "setup (ns)" "hold (ns)"]
 foreach entry $history {
-    puts $summary [format "%-8d %16d %16d" {*}$entry]
+    puts $summary [format "%-8d %16d %16d %12.3f %12.3f" {*}$entry]
 }
 puts $summary ""
 puts $summary [format "%-34s %12d" "standard cells, base" [dict size $start_cells]]

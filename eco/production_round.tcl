@@ -4,9 +4,10 @@
 
 # Run by production.tcl, one session a round, with the variables of
 # flow/slew_round.tcl, PXM_FULL_ROUTE and PXM_MARKERS (the router report of
-# the round before). A round extracts the database,
-# strengthens the driver of every net over its repair target, repairs setup
-# and hold, and legalizes only the changed cells.
+# the round before). A round extracts the database, repairs setup and hold
+# on the extraction where either misses, strengthens the driver of every
+# net over its repair target, repairs setup and hold again, and legalizes
+# only the changed cells.
 #
 # With PXM_FULL_ROUTE 1 every signal net is then routed again from a new
 # global route, as in the base revision's routing stages. The first round
@@ -78,16 +79,20 @@ read_corners [list slow ${prefix}_slow.spef fast ${prefix}_fast.spef]
 set over_limit  [slew_violations $slew_limit $slew_limit ${prefix}_slew_limit.rpt]
 set over_target [concat [slew_violations $slew_target $slew_limit ${prefix}_slew_target.rpt] \
                      [macro_violations $macro_target]]
-set hold_slack [worst_slack -corner fast -min]
+set hold_slack  [worst_slack -corner fast -min]
+set setup_slack [worst_slack -corner slow -max]
 set counts [open $prefix.counts w]
 puts $counts "over_limit [expr {[llength $over_limit] / 3}]"
 puts $counts "over_target [expr {[llength $over_target] / 3}]"
 puts $counts "hold_slack $hold_slack"
+puts $counts "setup_slack $setup_slack"
 close $counts
 puts "[expr {[llength $over_limit] / 3}] pins over their limits, [expr {[llength $over_target] / 3}] over the repair targets"
 timing_summary ${prefix}_timing.txt "extracted, [file tail $::env(PXM_IN)]"
 
-if {!$::env(PXM_REPAIR) || ([llength $over_target] == 0 && $hold_slack >= 0)} {
+# A round that finds no pin over its target still repairs when setup or
+# hold misses on the extraction.
+if {!$::env(PXM_REPAIR) || ([llength $over_target] == 0 && $hold_slack >= 0 && $setup_slack >= 0)} {
     stamp_time "done, no repair"
     exit
 }
@@ -99,11 +104,17 @@ if {!$full_route} {
 }
 
 # ============================================================================
-# Hold on the extraction
+# Setup and hold on the extraction
 # ============================================================================
 # The placement estimate of the later repair read four scan-data paths at
 # over +0.05 ns that the extraction, like sign-off, read at -0.015 ns
-# (run x3), so hold is repaired first on the extracted parasitics.
+# (run x3), so hold is repaired first on the extracted parasitics. Setup is
+# too: the full signal route of the first round changes every wire, and a
+# path that the estimate read as met can miss on the routed wires. As in
+# the base revision's later ECO rounds, only sizes change here.
+if {$setup_slack < 0} {
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -skip_buffering -verbose
+}
 if {$hold_slack < 0} {
     repair_timing -hold -hold_margin 0.05 -verbose
 }

@@ -45,12 +45,12 @@ figure = "cells_moved_pct"
 value  = "cells_moved * 100.0 / (placed_cells - cells_added + cells_removed)"
 max    = 2.0
 
-# Added area stays under 3% of the base revision's cell area, 1,264,718.448
-# um2 in the final database of run r11 (the standard cells without fill, as
+# Added area stays under 3% of the base revision's cell area, 1,243,567.9872
+# um2 in the final database of run r12 (the standard cells without fill, as
 # sign-off's cell_area_um2 counts them).
 [[goal]]
 figure = "cell_area_added_pct"
-value  = "(cell_area_um2 - 1264718.448) * 100.0 / 1264718.448"
+value  = "(cell_area_um2 - 1243567.9872) * 100.0 / 1243567.9872"
 max    = 3.0
 
 # ============================================================================

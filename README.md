@@ -43,7 +43,21 @@ capacitance limit, since the SRAM Liberty's 64 fF is written in the wrong
 unit and the constraints then set none; its databases did not survive the
 change of machine.
 
-The **production revision is not yet made on this outline**. The last
+The **production revision is not signed off on this outline**. A `make
+signoff` of commit 286726f from a clean checkout, on two other machines,
+made it on the base of that commit and failed its sign-off on setup,
+-0.049 ns at the slow corner (1 of 21,526 endpoints, u_queue.head_q[0] to
+u_blend.s1_a_q[39]), and on three recorded figures that were still run
+x6's, of the first outline (core area, cells moved, area added). At that
+commit the production ECO stopped its rounds once no pin was over its
+target and hold was met, whatever the setup slack, and repaired setup
+only on the placement estimate. The ECO now repairs setup on each round's
+extraction when it misses there and stops only when setup and hold are
+met on the extraction, with up to five repair rounds
+(`eco/production.tcl`), and the area goal measures against run r12's
+base, 1,243,567.9872 um2 (`signoff/pxm_production.toml`). Neither change
+has been run yet, and the production figures in `runs/signoff.csv` are
+still run x6's until a production sign-off records them again. The last
 production revision that passed, run x6, is an ECO on run r9's database on
 the first outline (2,510 x 3,765 um), which misses the area goal. Four
 attempts at an incremental reroute of the production ECO's first round on
@@ -118,11 +132,13 @@ first outline.
 | Utilization, routed | 50% +/- 1 point | 50.33% | `signoff` and own check utilization, run r12 |
 | Scan chains, reset X, TopMetal2 | pass | pass, pass, pass | own checks, run r12 |
 | Outline | die area <= 9,078,000 um2, height / width 1.49 to 1.51 | 2,460 x 3,690 um, 9,077,400 um2, 1.500 | `signoff` goals, run r12; derived in `doc/plan.rst`, Section 1.1.1 |
-| Production revision | hold 60 ps, slew 0.8 ns, hold cells < 8%, 2% cells moved, 3% area added, setup >= 0 | not made on this outline yet. First outline: SIGNOFF PASS, setup +0.210 ns, hold +0.048 ns at 60 ps, hold cells 1.81%, 0.60% of cells moved, 1.58% of area added | run x6 (`runs/production_x6.rst`) |
+| Production revision | hold 60 ps, slew 0.8 ns, hold cells < 8%, 2% cells moved, 3% area added, setup >= 0 | missed on this outline: setup -0.049 ns (slow, func) at commit 286726f; the ECO's setup repair since then has not been run. First outline: SIGNOFF PASS, setup +0.210 ns, hold +0.048 ns at 60 ps, hold cells 1.81%, 0.60% of cells moved, 1.58% of area added | `make signoff` of commit 286726f on two other machines (Status); run x6 (`runs/production_x6.rst`) |
 
 ## Known limits
 
-- The production revision on the new outline is not made (Status). The
+- The production revision on the new outline is not signed off: its
+  sign-off at commit 286726f missed setup by 0.049 ns, and the ECO's
+  repair of setup on the extraction has not been run (Status). The
   hand-off folder of run r11's base revision was written by `make handoff`
   and did not survive the change of machine; the production revision's
   views are still run x6's, on the first outline.
