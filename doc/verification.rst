@@ -93,7 +93,8 @@ edge n counts from the first core_clk edge after core_rst_n falls.
 The bench runs once for each entry below. Every run ends with a watchdog,
 and passes when no check has failed and every expected frame has been
 produced. In two runs of sign-off's bench check the twelve runs took 7.6
-and 8.7 seconds of simulation together, against a budget of 40 seconds.
+and 8.7 seconds of simulation together, against a budget of 40 seconds,
+and 12.96 seconds at commit 45157b6 beside a layout run (run ci17).
 
 .. table:: Runs
 

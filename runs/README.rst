@@ -89,6 +89,7 @@ utilization is standard cells and macros over the core.
    ci14   5462a00, three threads  scan stitched  n/a         n/a        n/a        n/a       not run    n/a  n/a                    ci_times.rst
    ci15   3156e9b, three threads  scan stitched  n/a         n/a        n/a        n/a       not run    n/a  n/a                    ci_times.rst
    ci16   86aa9f9, eight threads  scan stitched  n/a         n/a        n/a        n/a       not run    n/a  n/a                    ci_times.rst
+   ci17   45157b6, eight threads  scan stitched  n/a         n/a        n/a        n/a       not run    n/a  n/a                    ci_times.rst
    ic1    18340b2, two threads    RTL checks     n/a         n/a        n/a        n/a       not run    n/a  n/a                    ci_times.rst
    q3     r9 clock-tree database  global route   -0.011      -0.011     +0.066     0         not run    0    1.263 / 48.5%          grt_q.rst
    k0     r9 placed, own trunk    global route   -0.841 b    -83.85 b   -0.072 b   0         not run    n/a  1.207 / 47.9%          cts_k.rst

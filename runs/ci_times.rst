@@ -186,6 +186,19 @@ run beside it. It passed in 663 s: the thirteen internal-check runs, the
 bench (16 of 16 items), coverage, the mutants group in 310 s and the early
 run's constrained, exceptions and sdc groups in 71 s.
 
+Whole CI beside a layout run (run ci17)
+=======================================
+
+Run ci17 is the same command of commit 45157b6 (the test=regs checks of
+CTRL and of the memory test after a core reset, and the production ECO's
+setup repair, which CI does not run) in a fresh clone with an empty build
+folder and HOME, while the base revision's detailed placement and route ran
+at twelve threads. It passed in 749 s: the thirteen internal-check runs,
+the bench (16 of 16 items, 12.96 s of simulation in its twelve runs),
+coverage (99.3% lines, 98.3% branches), the mutants group in 351 s (96.7%
+and 90.0%, the same three survivors) and the early run's constrained,
+exceptions and sdc groups in 62 s.
+
 Internal checks with a scan shift (run ic1)
 ===========================================
 
