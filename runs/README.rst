@@ -117,6 +117,10 @@ utilization is standard cells and macros over the core.
    r12    r12 ECO 2 database      ECO round 3    +0.125 x    0.000 x    +0.048 x   0         0          n/a  1.243 / 50.3%          full_r12.rst
    r12    r12 slew database       final          +0.126 x    0.000 x    +0.048 x   0         0          n/a  1.244 / 50.3%          full_r12.rst
    r12    r12 final database      sign-off       +0.126 s    0.000 s    +0.018 s   0         0 / 0      0    1.244 / 50.3%          full_r12.rst
+   r13    empty folder, 36,093    global route   +0.011      0.000      +0.038     0         not run    0    1.240 / 50.3%          full_r13.rst
+   r13    r13 route database      ECO round 1    -0.261 x    -1.805 x   +0.044 x   0         0          n/a  1.243 / 50.3%          full_r13.rst
+   r13    r13 slew database       final          +0.126 x    0.000 x    +0.048 x   0         0          n/a  1.244 / 50.3%          full_r13.rst
+   r13    r13 final database      sign-off       +0.126 s    0.000 s    +0.018 s   0         0 / 0      0    1.244 / 50.3%          full_r13.rst
    x7     r11 final database      production     +0.198 x    0.000 x    -0.064 x   0         stopped    n/a  n/a                    production_x7.rst
    x8     r11 final, windows      production     +0.198 x    0.000 x    -0.064 x   stopped   not run    n/a  n/a                    production_x7.rst
    x9     r11 final, windows      production     +0.198 x    0.000 x    -0.064 x   0         stopped    n/a  n/a                    production_x7.rst

@@ -43,6 +43,14 @@ capacitance limit, since the SRAM Liberty's 64 fF is written in the wrong
 unit and the constraints then set none; its databases did not survive the
 change of machine.
 
+Run r13 repeated the base revision from an empty folder on another
+replacement machine, `make finish NUM_CORES=12` of commit 286726f, and
+the sign-off command of commit 4134242 on it gave **SIGNOFF PASS** with 30
+checks passed and run r12's figures to the last digit, the record check
+included (`runs/full_r13.rst`, `runs/signoff_r13.txt`). The own checks
+after that sign-off were not run; the stricter antenna deck beside it
+passed (2 gate areas, highest ratio 200.3).
+
 The **production revision is not signed off on this outline**. A `make
 signoff` of commit 286726f from a clean checkout, on two other machines,
 made it on the base of that commit and failed its sign-off on setup,
