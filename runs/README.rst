@@ -126,6 +126,8 @@ utilization is standard cells and macros over the core.
    x9     r11 final, windows      production     +0.198 x    0.000 x    -0.064 x   0         stopped    n/a  n/a                    production_x7.rst
    x10    r11 final, adjusted     production     +0.198 x    0.000 x    -0.064 x   0         stopped    n/a  n/a                    production_x7.rst
    x11    r11 final, full route   production     +0.198 x    0.000 x    -0.064 x   0         0 / n/a    n/a  n/a                    production_x7.rst
+   x12    x12 ECO 1 database      ECO round 2    -0.074 x    -0.121 x   -0.031 x   0         0          n/a  1.254 / 50.5%          production_x12.rst
+   x12    r13 final database      ECO, sign-off  +0.172 s    0.000 s    +0.014 s   0         0 / 0      0    1.258 / 50.5%          production_x12.rst
    =====  ======================  =============  ==========  =========  =========  ========  =========  ===  =====================  ==========================
 
 The DRC column of the detailed route gives the router's markers after its
@@ -138,7 +140,8 @@ From run e5a on, a figure marked e is the ECO stage's own timing on
 sign-off's parasitics after its repair (for e5a, where its setup repair
 stopped), x the same before its repair, and b the global-route figure before
 the stage's repair. For runs e10, r10 and r11, x is the ECO round's own timing on its
-extraction after its reroute. For run r5 the DRC column gives the
+extraction after its reroute; for run x12 it is the production round's
+own timing on the extraction before its repair. For run r5 the DRC column gives the
 router's markers after its first route and in its first antenna pass when
 it was stopped, and Ant the nets of that pass. For runs e6 and e7 the Ant column gives the nets that the
 first antenna pass found.

@@ -51,30 +51,31 @@ included (`runs/full_r13.rst`, `runs/signoff_r13.txt`). The own checks
 after that sign-off were not run; the stricter antenna deck beside it
 passed (2 gate areas, highest ratio 200.3).
 
-The **production revision is not signed off on this outline**. A `make
-signoff` of commit 286726f from a clean checkout, on two other machines,
-made it on the base of that commit and failed its sign-off on setup,
--0.049 ns at the slow corner (1 of 21,526 endpoints, u_queue.head_q[0] to
-u_blend.s1_a_q[39]), and on three recorded figures that were still run
-x6's, of the first outline (core area, cells moved, area added). At that
-commit the production ECO stopped its rounds once no pin was over its
-target and hold was met, whatever the setup slack, and repaired setup
-only on the placement estimate. The ECO now repairs setup on each round's
-extraction when it misses there and stops only when setup and hold are
-met on the extraction, with up to five repair rounds
-(`eco/production.tcl`), and the area goal measures against run r12's
-base, 1,243,567.9872 um2 (`signoff/pxm_production.toml`). Neither change
-has been run yet, and the production figures in `runs/signoff.csv` are
-still run x6's until a production sign-off records them again. The last
-production revision that passed, run x6, is an ECO on run r9's database on
-the first outline (2,510 x 3,765 um), which misses the area goal. Four
-attempts at an incremental reroute of the production ECO's first round on
-run r11's base did not converge (runs x7 to x10,
-`runs/production_x7.rst`), and the ECO is back to run x6's full signal
-route, whose first round on run r11's base reached no router marker in 44
-minutes before its antenna passes (run x11, stopped there). The base takes
-about 4 h 40 min to GDS at twelve threads and the production ECO about
-three hours, so release 1.0, one `make signoff` from an empty folder that
+The **production revision is signed off** on this outline: run x12 made
+it by `make production` at commit 3a4c63e on run r13's base final
+database and `make signoff-production NUM_CORES=14 SIGNOFF_FLAGS=--record`
+gave **SIGNOFF PASS** with 29 checks passed, the own checks after it
+passed too (`runs/production_x12.rst`, `runs/signoff_x12.txt`, picture
+`runs/pxm_production_x12.png`). Setup is +0.172 ns (slow, func; shift
++1.589 ns), hold +0.014 ns at the production uncertainty of 60 ps, no pin
+over its slew limit, 0.38% of the base cells moved, 1.18% of cell area
+added, 0.53% hold cells, 0.05% static IR drop and 58.19 mW. The ECO now
+repairs setup on each round's extraction and stops only with setup and
+hold met there (`eco/production.tcl`): round 2's extraction read setup
+-0.074 ns at two u_blend endpoints, the paths from u_queue.head_q that
+failed commit 286726f's production sign-off by 0.049 ns, and its setup
+repair resized 3 cells; four rounds took 3 h 22 min at eight threads. The run wrote the
+production figures of this outline to `runs/signoff.csv`; no sign-off
+without `--record` has compared them yet. Sign-off's lock check read not
+applicable in the run's checkout outside the folder of the locked limits,
+and `signoff run --only lock` passes for both configurations in the
+project's checkout. The production hand-off views have not been written
+for this outline. Four attempts at an incremental reroute of the
+production ECO's first round on run r11's base did not converge (runs x7
+to x10, `runs/production_x7.rst`), so the first round routes every signal
+net again. The base takes
+about 4 h 25 min to GDS at twelve threads (run r13) and the production
+ECO 3 h 22 min at eight (run x12), so release 1.0, one `make signoff` from an empty folder that
 signs off both revisions and writes both hand-off folders, does not fit
 one working session of this machine and has not been run. The RTL is
 frozen at commit 2794177 (`doc/plan.rst`, Section 6).
@@ -115,7 +116,7 @@ and own checks, and writes the hand-off folders when both pass. CI stops
 the flow at the stitched database, before the repair in detailed placement.
 
 The table below gives each target of the requirements against its measured
-value and the run that produced it. Figures of runs r9 and x6 are of the
+value and the run that produced it. Figures of run r9 are of the
 first outline.
 
 | Target | Limit | Measured | Source |
@@ -140,16 +141,15 @@ first outline.
 | Utilization, routed | 50% +/- 1 point | 50.33% | `signoff` and own check utilization, run r12 |
 | Scan chains, reset X, TopMetal2 | pass | pass, pass, pass | own checks, run r12 |
 | Outline | die area <= 9,078,000 um2, height / width 1.49 to 1.51 | 2,460 x 3,690 um, 9,077,400 um2, 1.500 | `signoff` goals, run r12; derived in `doc/plan.rst`, Section 1.1.1 |
-| Production revision | hold 60 ps, slew 0.8 ns, hold cells < 8%, 2% cells moved, 3% area added, setup >= 0 | missed on this outline: setup -0.049 ns (slow, func) at commit 286726f; the ECO's setup repair since then has not been run. First outline: SIGNOFF PASS, setup +0.210 ns, hold +0.048 ns at 60 ps, hold cells 1.81%, 0.60% of cells moved, 1.58% of area added | `make signoff` of commit 286726f on two other machines (Status); run x6 (`runs/production_x6.rst`) |
+| Production revision | hold 60 ps, slew 0.8 ns, hold cells < 8%, 2% cells moved, 3% area added, setup >= 0 | SIGNOFF PASS: setup +0.172 ns (slow, func), hold +0.014 ns at 60 ps, no pin over its slew limit, hold cells 0.53%, 0.38% of cells moved, 1.18% of area added; at commit 286726f, before the setup repair on the extraction, setup -0.049 ns | `signoff`, run x12 (`runs/production_x12.rst`); `make signoff` of commit 286726f on two other machines |
 
 ## Known limits
 
-- The production revision on the new outline is not signed off: its
-  sign-off at commit 286726f missed setup by 0.049 ns, and the ECO's
-  repair of setup on the extraction has not been run (Status). The
-  hand-off folder of run r11's base revision was written by `make handoff`
-  and did not survive the change of machine; the production revision's
-  views are still run x6's, on the first outline.
+- The production revision's hand-off views have not been written for
+  this outline (the last were run x6's, on the first outline), and no
+  sign-off without `--record` has compared run x12's recorded production
+  figures. The hand-off folder of run r11's base revision was written by
+  `make handoff` and did not survive the change of machine.
 - The register skew aim of 0.5 ns at the slow corner is missed: 0.582 ns
   on sign-off extraction (run r12), from 0.394 ns after the tree and
   0.441 ns at global route. Moving each clock gate to its registers (run
@@ -168,12 +168,12 @@ first outline.
   base: keep-outs over the mouths and buffered registers, freed channel
   windows, layer adjustments); the best, run x7, left 1,526 markers after
   five iterations of its 1,807 nets, 1,498 of them in the first rows of
-  three channels. The first round therefore routes every signal net again,
-  as in run x6, which took 2 h 13 min at twelve threads; on run r11's base
-  that route reached no marker in 44 minutes at eleven threads (run x11,
-  stopped in its first antenna pass, `runs/production_x7.rst`). With it, `make signoff` of both revisions
-  takes longer than one working session of this machine, so release 1.0
-  has not been run.
+  three channels. The first round therefore routes every signal net again;
+  on run r13's base that round took 2 h 05 min at eight threads, its
+  route reaching no marker in 62 minutes before three antenna passes (run
+  x12, `runs/production_x12.rst`). With it, `make signoff` of both
+  revisions takes longer than one working session of this machine, so
+  release 1.0 has not been run.
 - bist_fail = 1 is never reached, since no fault can be placed in a macro
   from the ports (`doc/verification.rst`, Section 3).
 - The three surviving mutants of sign-off's draw, and the fault of review
