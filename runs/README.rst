@@ -128,6 +128,7 @@ utilization is standard cells and macros over the core.
    x11    r11 final, full route   production     +0.198 x    0.000 x    -0.064 x   0         0 / n/a    n/a  n/a                    production_x7.rst
    x12    x12 ECO 1 database      ECO round 2    -0.074 x    -0.121 x   -0.031 x   0         0          n/a  1.254 / 50.5%          production_x12.rst
    x12    r13 final database      ECO, sign-off  +0.172 s    0.000 s    +0.014 s   0         0 / 0      0    1.258 / 50.5%          production_x12.rst
+   x12b   x12 final database      sign-off       +0.172 s    0.000 s    +0.014 s   0         0 / 0      0    1.258 / 50.5%          production_x12.rst
    =====  ======================  =============  ==========  =========  =========  ========  =========  ===  =====================  ==========================
 
 The DRC column of the detailed route gives the router's markers after its

@@ -82,8 +82,15 @@ same ``signoff`` version run with ``--only lock`` in the working checkout
 of commit 3a4c63e, whose limit files are the same, passed the lock for
 both configurations (1 of 1 and 2 of 2 items). The record check was not
 applicable, since ``--record`` wrote the 18 production figures to
-``runs/signoff.csv`` in its place; a later sign-off of this database
-without ``--record`` compares them, and has not been run.
+``runs/signoff.csv`` in its place.
+
+Run x12b is ``make signoff-production NUM_CORES=14`` without ``--record``
+at commit 04c1630, in the project's working checkout with its build
+folder linked to run x12's: it reran the base's no-op clock-gate and hold
+stages and the power sources, not the ECO, and gave **SIGNOFF PASS** with
+31 checks passed, the lock check (1 of 1) and the record check (20 of 20)
+among them, every figure of the excerpt the same as run x12's, and the
+own checks passed again (``runs/signoff_x12b.txt``).
 
 .. table:: Sign-off of run x12 at the production limits
 
@@ -125,9 +132,6 @@ the production revision is ``runs/pxm_production_x12.png``.
 
 - ``make handoff-production`` was not run, so the production hand-off
   views of this revision have not been written.
-- No sign-off of run x12's database without ``--record`` has been run, so
-  the record check of the new production figures has not been seen to
-  pass.
 - Release 1.0, one ``make signoff`` from an empty folder, has not been
   run: run r13's base took about 4 h 25 min and run x12's ECO 3 h 22 min,
   with 42 minutes of sign-off after it.

@@ -65,11 +65,11 @@ hold met there (`eco/production.tcl`): round 2's extraction read setup
 -0.074 ns at two u_blend endpoints, the paths from u_queue.head_q that
 failed commit 286726f's production sign-off by 0.049 ns, and its setup
 repair resized 3 cells; four rounds took 3 h 22 min at eight threads. The run wrote the
-production figures of this outline to `runs/signoff.csv`; no sign-off
-without `--record` has compared them yet. Sign-off's lock check read not
-applicable in the run's checkout outside the folder of the locked limits,
-and `signoff run --only lock` passes for both configurations in the
-project's checkout. The production hand-off views have not been written
+production figures of this outline to `runs/signoff.csv`, and run x12b,
+`make signoff-production NUM_CORES=14` at commit 04c1630 on the same
+database, gave **SIGNOFF PASS** with 31 checks passed, the lock and
+record checks among them, and the own checks passed
+(`runs/signoff_x12b.txt`). The production hand-off views have not been written
 for this outline. Four attempts at an incremental reroute of the
 production ECO's first round on run r11's base did not converge (runs x7
 to x10, `runs/production_x7.rst`), so the first round routes every signal
@@ -141,14 +141,12 @@ first outline.
 | Utilization, routed | 50% +/- 1 point | 50.33% | `signoff` and own check utilization, run r12 |
 | Scan chains, reset X, TopMetal2 | pass | pass, pass, pass | own checks, run r12 |
 | Outline | die area <= 9,078,000 um2, height / width 1.49 to 1.51 | 2,460 x 3,690 um, 9,077,400 um2, 1.500 | `signoff` goals, run r12; derived in `doc/plan.rst`, Section 1.1.1 |
-| Production revision | hold 60 ps, slew 0.8 ns, hold cells < 8%, 2% cells moved, 3% area added, setup >= 0 | SIGNOFF PASS: setup +0.172 ns (slow, func), hold +0.014 ns at 60 ps, no pin over its slew limit, hold cells 0.53%, 0.38% of cells moved, 1.18% of area added; at commit 286726f, before the setup repair on the extraction, setup -0.049 ns | `signoff`, run x12 (`runs/production_x12.rst`); `make signoff` of commit 286726f on two other machines |
+| Production revision | hold 60 ps, slew 0.8 ns, hold cells < 8%, 2% cells moved, 3% area added, setup >= 0 | SIGNOFF PASS: setup +0.172 ns (slow, func), hold +0.014 ns at 60 ps, no pin over its slew limit, hold cells 0.53%, 0.38% of cells moved, 1.18% of area added; at commit 286726f, before the setup repair on the extraction, setup -0.049 ns | `signoff`, runs x12 and x12b (`runs/production_x12.rst`); `make signoff` of commit 286726f on two other machines |
 
 ## Known limits
 
 - The production revision's hand-off views have not been written for
-  this outline (the last were run x6's, on the first outline), and no
-  sign-off without `--record` has compared run x12's recorded production
-  figures. The hand-off folder of run r11's base revision was written by
+  this outline (the last were run x6's, on the first outline). The hand-off folder of run r11's base revision was written by
   `make handoff` and did not survive the change of machine.
 - The register skew aim of 0.5 ns at the slow corner is missed: 0.582 ns
   on sign-off extraction (run r12), from 0.394 ns after the tree and
